@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. A
+bench run is named by its plusargs (for example ``test=hazards``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The AXI clock was divided from the core clock with its phase taken
+       from the AXI reset release, and no port carried it. A master on the
+       opposite phase had 78 ps of window instead of 1,189 ps, and a ready
+       held for 2.222 ns was counted twice by a master on ``clk``.
+     - high
+     - The ``axi_phase`` input, registered, enables the gate that makes
+       ``axi_clk``. Neither reset moves the phase.
+     - ``test=axi``, ``test=axi_reset`` and ``test=core_reset`` (master on
+       ``axi_phase``, access in the first cycle after each reset);
+       ``s_axi_*`` timed on ``axi_clk`` by sign-off.
+   * - R2
+     - With ``rd_ready`` registered at the partition pin and high in cycles
+       k and k+1, beat D0 was taken at edge k+1 and offered again.
+     - high
+     - ``rd_ready`` pops the two-entry output buffer directly.
+     - ``test=backpressure`` (``rd_ready`` toggling every cycle, single-cycle
+       drops, long stalls; every beat once and in order).
+   * - R3
+     - A beat offered in the last cycle before reset completed on the edge
+       that cleared the queue, and an AXI write on that edge was answered
+       into a port already in reset.
+     - high
+     - An early synchronizer stage drops ``op_ready`` and the AXI readys
+       before the logic enters reset and keeps them low until it has left.
+     - ``test=core_reset`` and ``test=axi_reset`` (transfers offered in every
+       cycle around assertion and release).
+   * - R4
+     - Fetch read one word per cycle. An even program put the end entry
+       alone in a word, 1,024 operations and an end entry did not fit, and
+       an odd count needed a pad.
+     - high
+     - LENGTH register, no end entry, both program SRAMs read each cycle
+       into a 12-entry fetch queue, head register for the wrap.
+     - ``test=workload`` (lengths 1, odd, even and 1,024, 2,000 operations
+       per 1,000 cycles across wraps).
+   * - R5
+     - Read sharing between lanes was blocked because the frozen banks
+       aligned read bytes to bit 0, and widening them later cost about 280
+       cells against 190 allowed.
+     - high
+     - Banks return whole words; the sequencer extracts bytes for each
+       read-return entry.
+     - ``test=hazards`` (same-word reads with different lanes and widths
+       stall in the base revision); the change-order revision's own runs.
+   * - R6
+     - 138 mW of SRAM on 0.08 mm\ :sup:`2` with one source point per bump
+       exceeded the top's share of the drop limit.
+     - high
+     - 0.75% for each partition and 2.25% at the top; bumps modelled as
+       16 um pad footprints.
+     - Sign-off ``ir`` at each level with those sources, and the project's
+       own sum of the levels' drops for each rail.
+   * - R7
+     - An RMW to word W at t and a 64-bit write of D to W at t+1: with the
+       buffer written only by RMW, the write-back at t+4 put the old merge
+       over D.
+     - medium
+     - A supersede-tagged write loads the write buffer and wins over the
+       merge.
+     - ``test=hazards`` (RMW, 64-bit write, read to one word); the pipeline
+       model.
+   * - R8
+     - After reset fetch filled the queues from an unloaded program; a
+       descriptor rewritten while running reached some operations and not
+       others; a 32-bit write into a 64-bit word had no mask.
+     - medium
+     - Loads only while stopped (SLVERR otherwise); RUN is reset by the
+       core reset only; a stop ends at a wrap and empties the queues;
+       32-bit program writes are read-modify-writes under the strobes.
+     - ``test=axi`` (load while running answers SLVERR and leaves memory
+       unchanged; load, start, run).
+   * - R9
+     - The kit's 256x64 model ORs writes, so an RMW cannot clear a byte,
+       and its 64x28 model is an empty stub.
+     - medium
+     - The project's own SRAM models; SRAM timing figures are estimates.
+     - ``test=hazards`` (an RMW that clears a byte); ``test=axi``
+       (descriptor read-back).
+   * - R10
+     - With the sequencer's return pins registered and top register
+       stages, the latency reached 9 of 10 cycles.
+     - medium
+     - No top register stage on broadcast or return paths. Latency 7.
+     - ``bench_read_latency_cycles`` goal at the top; routed hop timing at
+       each level.
+   * - R11
+     - The operand credit loop is five to six cycles, so two operations per
+       clock need about 12 entries; OPQ_DEPTH = 8 gave 1.3 to 1.6.
+     - medium
+     - The specification derives the minimum depth (12); the engine uses
+       16.
+     - ``test=workload`` at the chosen depth (2,000 per 1,000 cycles).
+   * - R12
+     - The floorplan's widths summed to 406 um on a 400 um die; at 400 um
+       the partitions reached 56.8% and 56.7%.
+     - low
+     - Banks 160 x 94 um, sequencer 42 x 188 um, die 398 x 200 um.
+     - The project's floorplan check (outline, utilization, channel widths).

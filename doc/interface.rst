@@ -1,0 +1,401 @@
+Interface of the design-memory engine
+=====================================
+
+The engine is seen by the processor cluster through two streams and a trace,
+and by the chip's control processor through an AXI4-Lite slave. This document
+gives every port and register of ``mme_top`` and of its two partitions, and the
+outcome wherever two requests can meet on one address or resource. Cycle
+numbers count core clock cycles unless stated.
+
+Conventions
+-----------
+
+Every stream uses valid/ready. A transfer takes place at a rising edge of its
+clock when both valid and ready are high. A source that raises valid holds the
+transfer stable until it is taken. A sink may lower ready at any time.
+
+"Cycle n" is the core clock period that begins at rising edge n. A register
+"loaded at the end of cycle n" shows its new value in cycle n+1.
+
+Top-level ports
+---------------
+
+Clocks, resets and phase (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====================================================
+Port           Dir   Function
+============== ===== ====================================================
+clk            in    Core clock, 900 MHz (1.111 ns). Also the scan clock
+                     (100 MHz) in shift mode.
+rst_n          in    Core reset, active low, asynchronous to the engine.
+axi_rst_n      in    AXI reset, active low, asynchronous to the engine.
+axi_phase      in    High in alternate core cycles. Registered, then used
+                     as the enable of the gate that makes ``axi_clk``.
+============== ===== ====================================================
+
+``axi_clk`` is ``clk`` gated by the registered phase. If ``axi_phase`` is high
+in cycle n, the register holds it in cycle n+1, and ``axi_clk`` rises at the
+core edge that ends cycle n+1. The AXI master of the chip works on the same
+phase, so every AXI input is launched, and every AXI output is sampled, at an
+``axi_clk`` edge. Neither reset moves the phase.
+
+AXI4-Lite (west edge, on ``axi_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ==================================================
+Port               Dir   Function
+================== ===== ==================================================
+s_axi_awvalid      in    Write address valid
+s_axi_awready      out   Write address ready
+s_axi_awaddr[15:0] in    Byte address; bits [1:0] are ignored
+s_axi_wvalid       in    Write data valid
+s_axi_wready       out   Write data ready
+s_axi_wdata[31:0]  in    Write data
+s_axi_wstrb[3:0]   in    Byte strobes, one for each byte of ``wdata``
+s_axi_bvalid       out   Write response valid
+s_axi_bready       in    Write response ready
+s_axi_bresp[1:0]   out   0 OKAY, 2 SLVERR, 3 DECERR
+s_axi_arvalid      in    Read address valid
+s_axi_arready      out   Read address ready
+s_axi_araddr[15:0] in    Byte address; bits [1:0] are ignored
+s_axi_rvalid       out   Read data valid
+s_axi_rready       in    Read data ready
+s_axi_rdata[31:0]  out   Read data
+s_axi_rresp[1:0]   out   0 OKAY, 2 SLVERR, 3 DECERR
+================== ===== ==================================================
+
+Processor-cluster streams and trace (south edge, on ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===================================================
+Port              Dir   Function
+================= ===== ===================================================
+op_valid          in    Operand beat valid
+op_ready          out   Operand beat ready (registered)
+op_data[191:0]    in    Two operands; [95:0] is the older in port order
+rd_valid          out   Read beat valid (registered)
+rd_ready          in    Read beat ready
+rd_data[143:0]    out   Two read slots; [71:0] is the older
+trc_issue[1:0]    out   Operations issued in the previous cycle
+================= ===== ===================================================
+
+Test (south edge)
+~~~~~~~~~~~~~~~~~
+
+============== ===== ======================================================
+Port           Dir   Function
+============== ===== ======================================================
+scan_en        in    Scan shift enable; 0 in functional mode
+test_mode      in    Test mode: clock gates open, resets held off by scan;
+                     0 in functional mode
+scan_in[7:0]   in    Scan chain inputs
+scan_out[7:0]  out   Scan chain outputs
+============== ===== ======================================================
+
+Formats
+-------
+
+Operand (96 bits)
+~~~~~~~~~~~~~~~~~
+
+========= =========================================================
+Bits      Field
+========= =========================================================
+[31:0]    Offset within the user memory, in words of the memory
+[95:32]   Write data; a narrow memory's data is at bit 32 upwards
+========= =========================================================
+
+Each operation consumes exactly one operand, reads included. Operands are one
+continuous stream: the n-th operand since the core reset belongs to the n-th
+operation issued since that reset, across emulation cycles and across stops.
+
+Read slot (72 bits)
+~~~~~~~~~~~~~~~~~~~
+
+========= =========================================================
+Bits      Field
+========= =========================================================
+[63:0]    Read data, the memory's bytes zero-extended
+[69:64]   User-memory id of the read
+[70]      End-of-cycle flag, copied from the program entry
+[71]      Slot valid
+========= =========================================================
+
+Program entry (32 bits)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========= =========================================================
+Bits      Field
+========= =========================================================
+[0]       Kind: 0 read, 1 write
+[6:1]     User-memory id (descriptor index)
+[9:7]     Slice index
+[10]      End of cycle: set by the compiler on the last read of the
+          program; copied to that read's slot
+[31:11]   Reserved, stored and ignored
+========= =========================================================
+
+Descriptor (28 bits)
+~~~~~~~~~~~~~~~~~~~~
+
+========= =========================================================
+Bits      Field
+========= =========================================================
+[12:0]    Base word address
+[14:13]   Log2 of the slice count (1, 2, 4 or 8 slices)
+[17:15]   Byte lane of the memory's lowest byte
+[19:18]   Width: 0 8 bits, 1 16 bits, 2 32 bits, 3 64 bits
+[27:20]   Reserved, stored and ignored
+========= =========================================================
+
+Addressing
+~~~~~~~~~~
+
+For operation *n* with program entry *e* and operand offset *o*, the word
+address is::
+
+   word = (base + (o << log2_slices) + slice) mod 8192
+
+The sub-bank is ``word[4:0]`` (bank partition ``word[4:3]``, sub-bank within it
+``word[2:0]``) and the row is ``word[12:5]``. For widths below 64 bits the
+memory occupies bytes ``lane`` to ``lane + bytes - 1`` of the word; bytes past
+byte 7 are dropped. A 64-bit memory ignores ``lane``.
+
+- A read returns ``(word_data >> 8*lane)`` masked to the width (the whole word
+  for width 3).
+- A 64-bit write replaces the word.
+- A narrow write replaces only the memory's bytes with the low bytes of the
+  write data, and leaves the other bytes of the word unchanged.
+
+Stream behaviour
+----------------
+
+Operand stream
+~~~~~~~~~~~~~~
+
+A beat carries two operands. ``op_ready`` is a register. It is high in cycle
+c+1 exactly when the engine is out of reset and not in the early reset window
+(see Resets) and::
+
+   count(c) + 2*taken(c-1) + 2*op_ready(c) + 2 <= OPQ_DEPTH
+
+where ``count(c)`` is the number of operands held in the operand queue at the
+start of cycle c and ``taken(c-1)`` is 1 when a beat was taken in cycle c-1. A
+beat taken in cycle c enters the queue at the end of cycle c+1. An operand
+leaves the queue at the end of the cycle in which its operation issues.
+``OPQ_DEPTH`` is 16.
+
+Read stream
+~~~~~~~~~~~
+
+Reads return in port order. Each beat holds one or two reads, the older in slot
+0. ``rd_valid`` and ``rd_data`` come from a two-entry output buffer, and
+``rd_ready`` pops it in the same cycle. A read issued in cycle t is on the link
+from cycle t+7 when ``rd_ready`` has been high. A beat carries two reads only
+when both reached the output stage in the same cycle; a beat is never held
+back to wait for a second read. Slot 1 of a one-read beat is all zeros.
+
+Trace
+~~~~~
+
+``trc_issue`` in cycle t+1 shows the issue decision of cycle t: ``01`` one
+operation issued, ``11`` two, ``00`` none. ``10`` never occurs. Operations
+issue in port order, so the n-th issued operation is the n-th of the stream.
+
+Registers
+---------
+
+All registers are 32 bits wide and reached over AXI4-Lite. Unused bits read as
+zero and ignore writes. Byte strobes apply to every writable register.
+
+============ ============== ====== ==========================================
+Address      Name           Access Function
+============ ============== ====== ==========================================
+0x0000       CTRL           RW     [0] RUN: 1 starts the engine; 0 stops it at
+                                   the end of the emulation cycle
+0x0004       STATUS         RO     [0] BUSY: the engine is fetching or holds
+                                   operations not yet issued
+0x0008       LENGTH         RW     [10:0] operations in the program, 1 to
+                                   1,024; reset value 1,024
+0x1000-1FFC  PROGRAM[0:1023] RW    Program entries
+0x2000-20FC  DESC[0:63]     RW     Descriptors, bits [27:0]
+============ ============== ====== ==========================================
+
+- The engine is *stopped* when RUN is 0 and BUSY is 0.
+- LENGTH, PROGRAM and DESC accept writes, and PROGRAM and DESC accept reads,
+  only while the engine is stopped. Otherwise the access answers SLVERR and
+  changes nothing.
+- A LENGTH write of 0 or above 1,024 answers SLVERR and changes nothing.
+- Writes to STATUS are ignored and answer OKAY.
+- Any other address answers DECERR; a read returns zero.
+
+Access timing
+~~~~~~~~~~~~~
+
+The slave accepts one write and one read at a time. ``awready`` and ``wready``
+are high while no write is held, and ``arready`` while no read is held. A write
+executes once its address and data are both held; a read executes once its
+address is held. When both are pending, the write executes first.
+
+A write to CTRL or LENGTH takes effect at the ``axi_clk`` edge at which
+``bvalid`` rises. PROGRAM and DESC accesses go through the sequencer's load
+port and take several core cycles; their response follows completion.
+
+Start and stop
+~~~~~~~~~~~~~~
+
+If ``bvalid`` rises at the ``axi_clk`` edge that begins core cycle b for a
+write that sets RUN, the sequencer fetches its first program group in cycle
+S = b+1. Without stalls, operation 0 issues in cycle S+4 and shows on
+``trc_issue`` in cycle S+5.
+
+Clearing RUN stops the fetch at the next wrap of the program, so the emulation
+cycle in progress is completed. BUSY falls in the cycle after the last fetched
+operation issues. Setting RUN again starts at program entry 0. Because a stop
+always empties the queues, a start never finds stale operations.
+
+Resets
+------
+
+Each reset is synchronized inside the engine, asserted and released on its own
+clock. A reset of one domain never resets the other.
+
+================= ===========================================================
+Reset             Effect
+================= ===========================================================
+rst_n (core)      Clears the sequencer, the bank partitions, CTRL (RUN = 0)
+                  and LENGTH (1,024). Queued operands, operations and reads
+                  are lost. Program and descriptor memories keep their
+                  contents. ``rd_valid`` is low. The AXI readys are low,
+                  because every register target is in the core domain. An AXI
+                  transaction that was accepted and not answered is answered
+                  after the reset ends.
+axi_rst_n (AXI)   Clears the AXI slave. Accepted transactions that were not
+                  answered are dropped. The streams and the sequencer keep
+                  running, and a load-port access in progress completes.
+================= ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset. The readys
+fall early:
+
+- ``op_ready`` and the AXI readys are low from two core cycles (one AXI cycle)
+  before the core logic enters reset until the core logic has left it.
+- The AXI readys are low from one AXI cycle before the AXI slave enters reset
+  until it has left it.
+
+Outputs in reset: ``op_ready``, ``rd_valid``, ``trc_issue``, ``s_axi_bvalid``,
+``s_axi_rvalid`` and the AXI readys are 0. ``scan_out`` follows the chains only
+in shift mode.
+
+Where requests meet
+-------------------
+
+================================= ============================================
+Case                              Outcome
+================================= ============================================
+Two operations, one sub-bank,     The younger waits one cycle (it issues after
+one cycle                         the older).
+Operation on a sub-bank whose     Waits until that slot has passed.
+read-modify-write writes back in
+its slot
+Read or narrow write of a word    Sees the older write's merged word.
+written by a narrow write one
+cycle earlier
+64-bit write of a word written    The 64-bit write wins; the older write-back
+by a narrow write one cycle       writes the newer data.
+earlier
+Any access after a write to the   Sees that write (port order).
+same word
+Read and write of one word in     Port order decides.
+the same emulation cycle
+AXI write and read pending        The write executes first.
+together
+AXI access to PROGRAM, DESC or    SLVERR; nothing changes.
+LENGTH while not stopped
+Core reset during an AXI access   The access is answered after the reset ends.
+================================= ============================================
+
+Partition ports
+---------------
+
+Both partitions register their inputs next to their pins, except
+``rd_ready``, and drive their outputs from registers. The top adds no
+register on any path between partitions.
+
+Sequencer (``mme_seq``, instance ``u_seq``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stream ports ``op_*``, ``rd_*`` and ``trc_issue`` have the top-level names and
+meaning. Scan ports ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
+``scan_out[3:0]`` serve four chains.
+
+======================= ===== ===============================================
+Port                    Dir   Function
+======================= ===== ===============================================
+clk                     in    Core clock
+rst_n                   in    Synchronized core reset (low), registered at
+                              the pin
+hold                    in    Early reset window: drops ``op_ready``
+run                     in    CTRL.RUN
+busy                    out   STATUS.BUSY
+ld_req                  in    Load request (four-phase handshake)
+ld_write                in    1 write, 0 read
+ld_target[1:0]          in    0 PROGRAM, 1 DESC, 2 LENGTH
+ld_index[9:0]           in    Entry index
+ld_wdata[31:0]          in    Write data
+ld_wstrb[3:0]           in    Byte strobes
+ld_ack                  out   Load acknowledge
+ld_rdata[31:0]          out   Read data, valid while ``ld_ack`` is high
+bc_w0_* , bc_w1_*       out   Lanes 0 and 1 to the west banks (0 and 2)
+bc_e0_* , bc_e1_*       out   Lanes 0 and 1 to the east banks (1 and 3)
+ret_w0, ret_w1 [63:0]   in    Return words of lanes 0 and 1, west side
+ret_e0, ret_e1 [63:0]   in    Return words of lanes 0 and 1, east side
+======================= ===== ===============================================
+
+Each broadcast lane ``bc_SL_*`` (side S, lane L) has these fields:
+
+============= ===========================================================
+Field         Function
+============= ===========================================================
+valid[1:0]    [0] the north bank of the side, [1] the south bank
+write         1 write, 0 read
+fwd           Forward tag: take the word from the write buffer
+sup           Supersede tag: also load the write buffer
+sub[2:0]      Sub-bank within the partition
+row[7:0]      Row
+lane[2:0]     Byte lane
+width[1:0]    Width code; 3 is a 64-bit write
+wdata[63:0]   Write data, narrow data at bit 0
+============= ===========================================================
+
+The load port uses a four-phase handshake on the core clock: the top raises
+``ld_req`` with stable fields, the sequencer performs the access and raises
+``ld_ack``, the top lowers ``ld_req``, and the sequencer lowers ``ld_ack``. A
+32-bit PROGRAM write is a read-modify-write of its 64-bit word, merged under
+the strobes.
+
+Bank (``mme_bank``, instances ``u_bank0`` to ``u_bank3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ===================================================
+Port                Dir   Function
+=================== ===== ===================================================
+clk                 in    Core clock
+rst_n               in    Synchronized core reset (low), registered at the
+                          pin
+in0_*, in1_*        in    Lanes 0 and 1: ``valid`` (one bit, this bank),
+                          ``write``, ``fwd``, ``sup``, ``sub[2:0]``,
+                          ``row[7:0]``, ``lane[2:0]``, ``width[1:0]``,
+                          ``wdata[63:0]``
+ret0[63:0]          out   Lane 0 read word; zero when the bank does not
+                          answer lane 0 in that cycle
+ret1[63:0]          out   Lane 1 read word, likewise
+scan_en, test_mode  in    Scan control
+scan_in[3:0]        in    Scan chain inputs
+scan_out[3:0]       out   Scan chain outputs
+=================== ===== ===================================================
+
+The top connects ``valid[0]`` of a side's lanes to the north bank and
+``valid[1]`` to the south bank, and ORs ``ret`` of the two banks of a side into
+that side's ``ret`` input of the sequencer.

@@ -1,0 +1,375 @@
+Design-memory engine specification
+==================================
+
+The design-memory engine serializes the user-memory ports of one emulation
+processor cluster. A compiled port program lists, in strict port order, which
+user memory each port operation touches. The cluster sends one operand (offset
+and write data) for each operation. The engine joins program entries with
+operands, computes word addresses, and issues up to two operations per clock
+into 32 sub-banks held in four bank partitions. Read data returns to the
+cluster in port order. The chip carries eight engines, one per cluster.
+
+The engine is built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as hardened
+partitions under one top. Ports, registers and formats are given in the
+interface document (*Interface of the design-memory engine*). This document
+gives the pipeline, the issue rules, the clocking and the floorplan, which
+together fix the issue cycle of every operation.
+
+Levels
+------
+
+============ ========== =============== ======================== ==============
+Level        Module     Instances       Contents                 Macros
+============ ========== =============== ======================== ==============
+mme_top      mme_top    one             AXI4-Lite slave, control All below
+                                        registers, reset
+                                        synchronizers, axi_clk
+                                        gate, broadcast and
+                                        return merge
+mme_seq      mme_seq    u_seq           Fetch, decode, operand   u_prog0,
+                                        queue, issue stage,      u_prog1
+                                        read-return queue, load  (256x64);
+                                        port                     u_desc0,
+                                                                 u_desc1
+                                                                 (64x28)
+mme_bank     mme_bank   u_bank0 to      Eight sub-banks,         u_sub0 to
+                        u_bank3         steering, write buffer,  u_sub7
+                                        read-modify-write        (256x64)
+============ ========== =============== ======================== ==============
+
+The engine holds 36 macros. One bank layout is built and placed four times.
+
+Operation flow
+--------------
+
+In normal operation you load the descriptors, the program and LENGTH over
+AXI4-Lite, then set CTRL.RUN. The sequencer fetches the program in a loop, one
+pass for each emulation cycle, and the cluster streams operands without
+gaps. Every operation flows through these stages:
+
+1. Fetch reads program entries into the fetch queue.
+2. Decode takes up to two entries and their operands, looks up the
+   descriptors and computes the word addresses.
+3. The pre-issue queue holds decoded operations. Its two oldest entries are
+   the issue registers IR0 (older) and IR1.
+4. Issue sends up to two operations per cycle to the banks, on lane 0
+   (IR0) and lane 1 (IR1).
+5. The banks access their sub-banks. Reads return words to the sequencer,
+   which extracts the memory's bytes and sends them to the cluster.
+
+Fetch
+~~~~~
+
+The program memory holds 1,024 entries of 32 bits, two per 64-bit word. Even
+words are in ``u_prog0`` and odd words in ``u_prog1``, so entry e is in word
+e/2, half e mod 2, of SRAM (e/2) mod 2 at row e/4. Entries 0 to 3 are also
+held in the head register, which the load port writes together with the
+SRAM.
+
+The fetch pointer P counts entries within the program, 0 to LENGTH-1 (L). In
+each cycle in which the fetch is active and::
+
+   fq_count(c) + fetched(c-1) <= 8
+
+the fetch reads word P/2 and word P/2+1 (one from each SRAM) and forms a group
+of up to four entries, where ``fq_count(c)`` is the fetch queue occupancy at
+the start of cycle c and ``fetched(c-1)`` is the size of the group read in the
+previous cycle. The group:
+
+- takes the entries from P up to the end of the two words or up to entry
+  L-1, whichever comes first;
+- if it reached entry L-1 and RUN is set, is filled up to four entries from
+  the head register with entries 0, 1, 2 (modulo L), and P becomes the
+  number of head entries used, modulo L;
+- if it reached entry L-1 and RUN is clear, ends there, and the fetch stops;
+- otherwise P moves to the first entry after the two words.
+
+A group read in cycle c enters the fetch queue (12 entries) at the end of
+cycle c+1. Every group holds at least three entries, so fetch stays ahead of
+issue for every program length, and the wrap costs no cycle.
+
+Decode
+~~~~~~
+
+In cycle j the decoder takes k operations, the oldest first, with::
+
+   k = min(2, fq_count(j), opq_unread(j), 6 - pq_count(j) - decoded(j-1))
+
+where ``opq_unread(j)`` is the number of operands in the operand queue that no
+operation has taken yet, ``pq_count(j)`` the pre-issue queue occupancy at the
+start of cycle j (before that cycle's issue), and ``decoded(j-1)`` the k of the
+previous cycle. The two descriptor copies are read in the same cycle, the
+older operation through ``u_desc0`` and the younger through ``u_desc1``. In
+cycle j+1 the word address is computed::
+
+   word = (base + (offset << log2_slices) + slice) mod 8192
+
+and the operation enters the pre-issue queue at the end of cycle j+1. It can
+issue from cycle j+2.
+
+Operand queue
+~~~~~~~~~~~~~
+
+The operand queue holds OPQ_DEPTH operands of 96 bits. A beat taken at the
+port in cycle c enters the queue at the end of cycle c+1 as two operands. The
+decoder reads an operand's offset when it takes the operation. The write data
+is read at issue, and the operand leaves the queue at the end of its issue
+cycle. ``op_ready`` follows the rule in the interface document.
+
+The credit loop sets the minimum depth. An operand freed at issue in cycle c
+lowers the count in cycle c+1, ``op_ready`` rises in c+2, the next beat is
+taken in c+2, enters the queue at the end of c+3, is decoded in c+4 and can
+issue in c+6. At two operations per cycle the loop holds 12 operands: six in
+the queue between becoming readable and issue, and three beats that the ready
+rule counts (taken in the previous cycle, taken now, and allowed next).
+OPQ_DEPTH must be at least 12 for the peak rate. The engine uses 16.
+
+Pre-issue queue and issue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pre-issue queue holds six decoded operations. Each entry holds the
+sub-bank, row, word address, kind, width, byte lane, user-memory id and
+end-of-cycle flag in flops. Entry 0 is IR0 and entry 1 is IR1.
+
+In cycle t the issue stage decides, in this order:
+
+==== ====================================================================
+Rule Condition
+==== ====================================================================
+1    IR0 issues if it is valid, its sub-bank is not busy, and, for a read,
+     the read-return queue has a free entry.
+2    IR1 issues only if IR0 issues, IR1 is valid, its sub-bank is not
+     busy, its sub-bank differs from IR0's, and, for a read, the
+     read-return queue has a free entry after IR0's.
+3    A sub-bank is busy in cycle t if a narrow write issued to it in cycle
+     t-2, because that write's write-back uses the sub-bank in the slot of
+     cycle t.
+4    An issued operation carries a tag from the write record (below).
+5    The queue moves by the number issued (0, 1 or 2), and so do the
+     operand queue's issue pointer and the read-return queue's allocation
+     pointer.
+==== ====================================================================
+
+The decision of cycle t is seen by the decision of cycle t+1. Operations
+issue in order, and ``trc_issue`` shows each decision one cycle later.
+
+Write record and tags
+~~~~~~~~~~~~~~~~~~~~~
+
+The write record holds the word address, narrow flag and age of the last
+writes issued, two for each cycle. Only a narrow write (a read-modify-write,
+RMW) can leave a hazard, because its merged word reaches the SRAM two cycles
+after its own slot. The rules, by the age of the older write to the same word:
+
+============ ================== ================= ==========================
+Older write  Age (cycles)       New operation     Outcome
+============ ================== ================= ==========================
+RMW          1                  read              Forward tag: the bank
+                                                  reads the write buffer
+RMW          1                  narrow write      Forward tag: the merge
+                                                  starts from the write
+                                                  buffer
+RMW          1                  64-bit write      Supersede tag: the write
+                                                  also loads the write
+                                                  buffer
+RMW          2                  any, same         Waits (rule 3)
+                                sub-bank
+RMW          3 or more          any               No tag; the SRAM holds
+                                                  the merged word
+64-bit write 1 or more          any               No tag; the SRAM holds
+                                                  the word
+any          0 (same cycle)     any, same         Cannot occur (rule 2)
+                                sub-bank
+============ ================== ================= ==========================
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+For an operation issued in cycle t:
+
+====== ================== =================================================
+Cycle  Where              Stage
+====== ================== =================================================
+t      mme_seq            Decision; launch registers (one copy for each
+                          side) load at the end of t
+t+1    top channel        Broadcast to the banks' input registers
+t+2    mme_bank           Steering; SRAM access at the end of t+2 (read,
+                          64-bit write, or RMW read); a supersede-tagged
+                          write also loads the write buffer
+t+3    mme_bank           Lane select into the return register; RMW merge
+                          of the aligned write data into the write buffer
+t+4    mme_bank, channel  RMW write-back from the write buffer at the end
+                          of t+4; return word through the merge OR into the
+                          sequencer's return register
+t+5    mme_seq            Read-return queue entry written
+t+6    mme_seq            Byte extraction; beat into the output buffer
+t+7    link               Read beat on ``rd_data``
+====== ================== =================================================
+
+The write buffer holds one word for each sub-bank. A merge reads the SRAM word
+of its own access, or, with a forward tag, the write buffer. A forward-tagged
+read returns the write buffer's word. A sub-bank takes one access in each
+slot, and the issue rules guarantee that an operation never meets a
+write-back. The bank performs no address compare. Banks return whole words,
+so that the sequencer can extract any lane.
+
+Read-return queue and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-return queue has 16 entries, allocated in port order at issue, one
+for each read. An entry holds the lane, width, user-memory id and
+end-of-cycle flag from issue, and the returned word from cycle t+6.
+
+In cycle c the output stage forms a beat when the output buffer held fewer
+than two beats at the start of c and the oldest entry has its word. Slot 0 is
+the oldest entry and slot 1 the next, if it also has its word. The entries
+leave the queue at the end of c and are free for issue from cycle c+1. The
+output buffer holds two beats, ``rd_valid`` is high when it holds one, and
+``rd_ready`` pops it directly.
+
+The queue needs 14 entries for two reads per cycle (entries are held from the
+end of t to the end of t+6); 16 leave room for the output buffer to refill
+after a stall.
+
+Latency
+~~~~~~~
+
+A read issued in cycle t is on the link in cycle t+7 when ``rd_ready`` is
+high. The limit is 10. A register may be added in a top channel where a routed
+hop misses, and this table must then be updated.
+
+Emulation cycle
+~~~~~~~~~~~~~~~
+
+An emulation cycle is one pass of the program. Nothing in the engine is
+cleared at the wrap: writes issued near the end of a pass complete in the
+next, and the write record and scoreboard treat them like any other. The
+compiler sets the end-of-cycle flag on the last read of the program, and the
+flag reaches the cluster with that read.
+
+Clocks
+------
+
+============= =============================== ========= ======
+Clock         Source                          Period    Mode
+============= =============================== ========= ======
+core_clk      port clk                        1.111 ns  func
+axi_clk       ``u_axi_gate`` on core_clk,     2.222 ns  func
+              enabled by registered
+              axi_phase
+scan_clk      port clk                        10 ns     shift
+============= =============================== ========= ======
+
+``axi_clk`` has the edges 1, 2 and 5 of core_clk and is synchronous to it.
+Paths between the two clocks are timed as ordinary synchronous paths. The
+phase comes from the chip's clock controller through ``axi_phase``, so it is
+defined at the boundary and does not depend on either reset.
+
+Uncertainty is 33 ps for setup and 8 ps for hold in every mode. Timing uses 5%
+on-chip variation on cells and nets, and 10% on the SRAMs, whose Liberty is
+typical only. Figures on SRAM paths are estimates.
+
+Resets
+------
+
+Both resets enter through synchronizer wrappers (``mme_sync``) and are
+asserted and released synchronously. All registers use synchronous resets, so
+every register is a scan flop without an asynchronous pin.
+
+Core reset: if ``rst_n`` is sampled low at the edge that ends cycle n,
+``op_ready`` is 0 from cycle n+5 and the AXI readys are 0 from the first
+``axi_clk`` edge after cycle n+3 begins. The core registers take their reset
+value at the edges from the end of cycle n+7. If ``rst_n`` is then sampled
+high at the edge that ends cycle m, the edge at the end of cycle m+7 is the
+first normal one, and ``op_ready`` can be 1 from cycle m+9. ``rst_n`` must be
+low for at least two cycles.
+
+AXI reset: ``axi_rst_n`` is synchronized on ``axi_clk``. The AXI readys fall
+one ``axi_clk`` cycle before the slave's registers take their reset, and rise
+no earlier than one ``axi_clk`` cycle after the first normal edge.
+
+Test
+----
+
+Full scan uses the kit's scan flop (SDFH). Each partition has four chains and
+the top two. The top joins them into the eight chains ``scan_in[7:0]`` to
+``scan_out[7:0]``, with lockup latches where a chain crosses a level or a
+clock branch. Clock gates (``mme_icg``, the kit's ICG) are opened by
+``test_mode`` through their test enable. In shift mode ``scan_en`` and
+``test_mode`` are 1 and ``clk`` runs at 100 MHz.
+
+Floorplan
+---------
+
+The die is 398 x 200 um, a 2:1 rectangle. It holds three columns.
+
+.. code-block:: text
+
+   +----+-----------------+---+-------+---+-----------------+
+   |    |    u_bank0      | c |       | c |    u_bank1      |
+   | W  |   160 x 94      | h | u_seq | h |  (mirrored)     |
+   | e  +-----------------+ a | 42 x  | a +-----------------+
+   | s  |  channel 12 um  | n | 188   | n |  channel 12 um  |
+   | t  +-----------------+   |       |   +-----------------+
+   |    |    u_bank2      |   |       |   |    u_bank3      |
+   | 12 |                 |12 |       |12 |  (mirrored)     |
+   +----+-----------------+---+-------+---+-----------------+
+                               south channel 12 um (streams)
+
+Widths: 12 (west channel) + 160 + 12 + 42 + 12 + 160 = 398 um. Heights: 94 +
+12 + 94 = 200 um for the banks, and 188 + 12 = 200 um for the sequencer
+column. Every channel is 12 um wide, the limit. All top cells sit in channels,
+and above the partitions the top routes only on M7.
+
+The west channel holds the AXI, clock, phase and reset pins and the AXI slave.
+The south channel holds the stream ports and carries the top's east-west
+wires. The banks' pins face the sequencer, so the east copies are mirrored.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+The eight SRAMs (16.72 x 42 um, pins on the left edge) stand in four columns
+of two, in facing pairs: the left SRAM of a pair is mirrored, so both pin
+edges face the channel between them, which holds that pair's steering,
+alignment and write buffer. The bank's pins are on its inner edge.
+
+The SRAMs take 8 x 702.2 = 5,618 um\ :sup:`2`. At 56% of 160 x 94 um (15,040
+um\ :sup:`2`) the standard cells may take 2,804 um\ :sup:`2`.
+
+Sequencer partition
+~~~~~~~~~~~~~~~~~~~
+
+The program and descriptor SRAMs sit at the north end, the issue stage in the
+middle, and the operand queue, read-return queue and output buffer at the
+south end next to the streams. Broadcast outputs and return inputs lie on the
+west and east edges, facing the banks. The SRAMs take 2 x 702.2 + 2 x 87.8 =
+1,580 um\ :sup:`2`, so at 56% of 42 x 188 um (7,896 um\ :sup:`2`) the cells
+may take 2,842 um\ :sup:`2`.
+
+Power
+-----
+
+The partitions route on M1 to M6 and carry their grid up to M6 straps, which
+are their supply pins. The top routes signals up to M7, places M7 straps that
+land on the partitions' M6 pins, and runs the M8 and M9 mesh. The static drop
+limit of 3% per rail is shared as 0.75% inside each partition and 2.25% at
+the top, because the drops of the levels add. The SRAMs count 4 mW for each
+256x64 and 1 mW for each 64x28 when active. The top is fed through 16 um bump
+pads on M9 at a 50 um pitch for each rail, modelled as source points over each
+pad's footprint.
+
+Verification
+------------
+
+The reference model (``model/mme_ref.sv``) implements this document cycle by
+cycle at the issue stage. The top-level testbench drives the ports, feeds the
+model the same accepted beats, AXI writes and ``rd_ready`` values, and checks
+every operation's issue cycle from ``trc_issue``, every read beat, and
+``op_ready`` in every cycle outside a reset window. The workload run prints
+``FIGURE peak_ops_per_kcycle N`` (operations issued per 1,000 cycles over a
+conflict-free phase, first issue to last) and ``FIGURE read_latency_cycles
+N`` (the largest issue-to-link latency of reads with ``rd_ready`` held high).
+
+The SRAM models behind the wrappers are the project's own, with plain
+overwrite and a one-cycle read, because the kit's 256x64 model ORs writes and
+its 64x28 model is an empty stub.

@@ -184,7 +184,7 @@ where ``count(c)`` is the number of operands held in the operand queue at the
 start of cycle c and ``taken(c-1)`` is 1 when a beat was taken in cycle c-1. A
 beat taken in cycle c enters the queue at the end of cycle c+1. An operand
 leaves the queue at the end of the cycle in which its operation issues.
-``OPQ_DEPTH`` is 16.
+``OPQ_DEPTH`` is 20.
 
 Read stream
 ~~~~~~~~~~~

@@ -62,9 +62,9 @@ Fetch
 
 The program memory holds 1,024 entries of 32 bits, two per 64-bit word. Even
 words are in ``u_prog0`` and odd words in ``u_prog1``, so entry e is in word
-e/2, half e mod 2, of SRAM (e/2) mod 2 at row e/4. Entries 0 to 3 are also
+e/2, half e mod 2, of SRAM (e/2) mod 2 at row e/4. Entries 0 to 2 are also
 held in the head register, which the load port writes together with the
-SRAM.
+SRAM. A wrap never fills more than three entries, so entry 3 is not held.
 
 The fetch pointer P counts entries within the program, 0 to LENGTH-1 (L). In
 each cycle in which the fetch is active and::
@@ -122,7 +122,10 @@ taken in c+2, enters the queue at the end of c+3, is decoded in c+4 and can
 issue in c+6. At two operations per cycle the loop holds 12 operands: six in
 the queue between becoming readable and issue, and three beats that the ready
 rule counts (taken in the previous cycle, taken now, and allowed next).
-OPQ_DEPTH must be at least 12 for the peak rate. The engine uses 16.
+OPQ_DEPTH must be at least 12 for the peak rate. The engine uses 20, the top
+of the accepted range of 8 to 20, because the first synthesis counted fewer
+cells than planned (see Size) and the extra entries let the queue absorb
+longer gaps in the operand stream.
 
 Pre-issue queue and issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,10 +159,9 @@ issue in order, and ``trc_issue`` shows each decision one cycle later.
 Write record and tags
 ~~~~~~~~~~~~~~~~~~~~~
 
-The write record holds the word address, narrow flag and age of the last
-writes issued, two for each cycle. Only a narrow write (a read-modify-write,
-RMW) can leave a hazard, because its merged word reaches the SRAM two cycles
-after its own slot. The rules, by the age of the older write to the same word:
+Only a narrow write (a read-modify-write, RMW) can leave a hazard, because
+its merged word reaches the SRAM two cycles after its own slot. The rules, by
+the age of the older write to the same word:
 
 ============ ================== ================= ==========================
 Older write  Age (cycles)       New operation     Outcome
@@ -181,6 +183,13 @@ RMW          3 or more          any               No tag; the SRAM holds
 any          0 (same cycle)     any, same         Cannot occur (rule 2)
                                 sub-bank
 ============ ================== ================= ==========================
+
+The table shows that only writes of age 1 form tags, and that age 2 matters
+only through the busy sub-bank of rule 3. The write record therefore holds the
+word address and narrow flag of the two writes issued in the previous cycle,
+and the scoreboard holds the sub-banks of the narrow writes of the cycle
+before. A record of the last eight writes, as first planned, would add six
+entries whose compares can never change an outcome.
 
 Bank pipeline
 ~~~~~~~~~~~~~

@@ -285,8 +285,10 @@ fall early:
   until it has left it.
 
 Outputs in reset: ``op_ready``, ``rd_valid``, ``trc_issue``, ``s_axi_bvalid``,
-``s_axi_rvalid`` and the AXI readys are 0. ``scan_out`` follows the chains only
-in shift mode.
+``s_axi_rvalid`` and the AXI readys are 0. An AXI reset also sets
+``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to 0, and each keeps that
+value until the next response on its channel. ``scan_out`` follows the chains
+only in shift mode.
 
 Where requests meet
 -------------------

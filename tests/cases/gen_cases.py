@@ -100,6 +100,16 @@ def build_hazards(rng):
     def add(kind, memory, mode=0, distance=0, pattern=0):
         program.append(entry(kind, memory, rng, slice_index=0, mode=mode, distance=distance, pattern=pattern))
 
+    # Narrow write and three reads of its sub-bank in other rows. The bench
+    # sends these beats with gaps, so that the second read waits alone on the
+    # busy sub-bank when the third arrives behind it.
+    add(WRITE, 24)
+    add(READ, 4)
+    add(READ, 5, 2, 2)
+    add(READ, 4, 2, 1)
+    add(READ, 5, 2, 1)
+    add(READ, 6)
+
     # Narrow write, then read of its word
     add(WRITE, 24)
     add(READ, 0, 1, 1)

@@ -1,0 +1,20 @@
+# Engine top, implementation flow
+
+set constraint_dir [file dirname [info script]]
+
+# Clocks
+source $constraint_dir/core_clk.sdc
+source $constraint_dir/axi_clk.sdc
+
+# Electrical and variation
+source $constraint_dir/electrical.sdc
+source $constraint_dir/derate.sdc
+
+# Port budgets
+# Leave scan_en and test_mode free here, so that the flow also repairs hold on the shift paths.
+source /opt/signoff/sdc.tcl
+set stream_clock core_clk
+set axi_port_clock axi_clk
+set test_clock core_clk
+source $constraint_dir/mme_top_ports.sdc
+source $constraint_dir/test_ports.sdc

@@ -1,0 +1,5 @@
+# Scan shift clock
+
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]

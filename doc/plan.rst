@@ -65,6 +65,9 @@ words are in ``u_prog0`` and odd words in ``u_prog1``, so entry e is in word
 e/2, half e mod 2, of SRAM (e/2) mod 2 at row e/4. Entries 0 to 2 are also
 held in the head register, which the load port writes together with the
 SRAM. A wrap never fills more than three entries, so entry 3 is not held.
+The head register has no reset, like the program SRAMs, so a core reset
+leaves the two consistent. Scan shift changes it, so the program must be
+loaded again after a scan test.
 
 The fetch pointer P counts entries within the program, 0 to LENGTH-1 (L). In
 each cycle in which the fetch is active and::
@@ -122,10 +125,10 @@ taken in c+2, enters the queue at the end of c+3, is decoded in c+4 and can
 issue in c+6. At two operations per cycle the loop holds 12 operands: six in
 the queue between becoming readable and issue, and three beats that the ready
 rule counts (taken in the previous cycle, taken now, and allowed next).
-OPQ_DEPTH must be at least 12 for the peak rate. The engine uses 20, the top
-of the accepted range of 8 to 20, because the first synthesis counted fewer
-cells than planned (see Size) and the extra entries let the queue absorb
-longer gaps in the operand stream.
+OPQ_DEPTH must be at least 12 for the peak rate. The depth is the engine's
+sizing parameter, accepted from 8 to 20. The first synthesis counted about
+half the planned cells (see Size), so the engine uses 20, the depth nearest
+the planned size. Entries beyond 12 fill only while issue stalls.
 
 Pre-issue queue and issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,8 +285,10 @@ Resets
 ------
 
 Both resets enter through synchronizer wrappers (``mme_sync``) and are
-asserted and released synchronously. All registers use synchronous resets, so
-every register is a scan flop without an asynchronous pin.
+asserted and released synchronously. Control registers use synchronous
+resets, and data registers (queue entries, the head register, the write
+buffer) have none, so every register is a scan flop without an asynchronous
+pin.
 
 Core reset: if ``rst_n`` is sampled low at the edge that ends cycle n,
 ``op_ready`` is 0 from cycle n+5 and the AXI readys are 0 from the first
@@ -310,29 +315,63 @@ clock branch. Clock gates (``mme_icg``, the kit's ICG) are opened by
 Floorplan
 ---------
 
-The die is 398 x 200 um, a 2:1 rectangle. It holds three columns.
+The die is 384.48 x 192.24 um, a 2:1 rectangle. It holds three columns.
 
 .. code-block:: text
 
-   +----+-----------------+---+-------+---+-----------------+
-   |    |    u_bank0      | c |       | c |    u_bank1      |
-   | W  |   160 x 94      | h | u_seq | h |  (mirrored)     |
-   | e  +-----------------+ a | 42 x  | a +-----------------+
-   | s  |  channel 12 um  | n | 188   | n |  channel 12 um  |
-   | t  +-----------------+   |       |   +-----------------+
-   |    |    u_bank2      |   |       |   |    u_bank3      |
-   | 12 |                 |12 |       |12 |  (mirrored)     |
-   +----+-----------------+---+-------+---+-----------------+
-                               south channel 12 um (streams)
+   +------+-----------------+------+--------+------+-----------------+
+   |      |    u_bank0      |      |        |      |    u_bank1      |
+   | west | 145.152 x 90.72 | chan | u_seq  | chan |   (mirrored)    |
+   | chan +-----------------+ nel  | 59.184 | nel  +-----------------+
+   |      | channel 10.8 um |      |   x    |      | channel 10.8 um |
+   |      +-----------------+      | 181.44 |      +-----------------+
+   |      |    u_bank2      |      |        |      |    u_bank3      |
+   |11.664|                 |11.664|        |11.664|   (mirrored)    |
+   +------+-----------------+------+--------+------+-----------------+
+                                  south channel 10.8 um (streams)
 
-Widths: 12 (west channel) + 160 + 12 + 42 + 12 + 160 = 398 um. Heights: 94 +
-12 + 94 = 200 um for the banks, and 188 + 12 = 200 um for the sequencer
-column. Every channel is 12 um wide, the limit. All top cells sit in channels,
-and above the partitions the top routes only on M7.
+Widths: 11.664 (west channel) + 145.152 + 11.664 + 59.184 + 11.664 + 145.152
+= 384.48 um. Heights: 90.72 + 10.8 + 90.72 = 192.24 um for the banks, and
+181.44 + 10.8 = 192.24 um for the sequencer column. Every channel is under the
+12 um limit. All top cells sit in channels, and above the partitions the top
+routes only on M7.
+
+Every origin and size is a multiple of 0.432 um in x and 2.16 um in y. These
+are the smallest steps that keep the partitions' rows and sites (0.054 x
+0.27 um) and their M4 and M5 pin tracks (0.048 um) on the top's grids, so the
+partitions' pins are placed on M4 (east and west edges) and M5 (north and
+south edges).
 
 The west channel holds the AXI, clock, phase and reset pins and the AXI slave.
 The south channel holds the stream ports and carries the top's east-west
 wires. The banks' pins face the sequencer, so the east copies are mirrored.
+Each broadcast bit feeds the two banks of its side, so its net is a two-sink
+tree of about 12 + 101 = 113 um, and the return OR of a side is alike. At
+about 25 ps of wire delay, such a hop fits one cycle with the pin registers
+at both ends.
+
+Size
+~~~~
+
+The partitions are sized so that cells and macros fill 56% of each. The cell
+areas come from the first placement and clock tree of each partition, scan
+flops included (run record *First placement of the partitions*), with 5% added
+for hold repair and routing.
+
+============ ======= ========= ========= ========= ================ ======
+Partition    SRAM    Cells     Cells     Planned   Outline          Use
+             um2     placed    with tree cells
+============ ======= ========= ========= ========= ================ ======
+mme_bank     5,618   1,582     1,751     1,840     145.152 x 90.72  56.6%
+mme_seq      1,580   3,934     4,190     4,400     59.184 x 181.44  55.7%
+============ ======= ========= ========= ========= ================ ======
+
+The bank's height is set by its two stacked SRAMs (84 um) and the die's 2:1
+outline, which then fixes every width. The first synthesis counted 8,532
+cells in a bank and 15,873 in the sequencer (at OPQ_DEPTH 16), about half of
+the first estimate of 19,000 each, because the banks hold no address logic and
+the sequencer stores only the 13 offset bits that reach an address. The
+placed netlists, with scan and buffers, hold 13,654 and 27,742 cells.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -342,18 +381,13 @@ of two, in facing pairs: the left SRAM of a pair is mirrored, so both pin
 edges face the channel between them, which holds that pair's steering,
 alignment and write buffer. The bank's pins are on its inner edge.
 
-The SRAMs take 8 x 702.2 = 5,618 um\ :sup:`2`. At 56% of 160 x 94 um (15,040
-um\ :sup:`2`) the standard cells may take 2,804 um\ :sup:`2`.
-
 Sequencer partition
 ~~~~~~~~~~~~~~~~~~~
 
 The program and descriptor SRAMs sit at the north end, the issue stage in the
 middle, and the operand queue, read-return queue and output buffer at the
 south end next to the streams. Broadcast outputs and return inputs lie on the
-west and east edges, facing the banks. The SRAMs take 2 x 702.2 + 2 x 87.8 =
-1,580 um\ :sup:`2`, so at 56% of 42 x 188 um (7,896 um\ :sup:`2`) the cells
-may take 2,842 um\ :sup:`2`.
+west and east edges, facing the banks.
 
 Power
 -----

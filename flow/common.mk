@@ -1,0 +1,55 @@
+# Shared flow settings
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_SCRIPTS = $(abspath $(FLOW_DIR)/scripts)
+
+export PLATFORM = asap7
+
+# Synthesis
+export CORNER = WC
+
+# Map logic to RVT; repair may swap to LVT or SLVT by slack
+# The first Vt named also gives the flops and the clock tree.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_L *_ASAP7_75t_SL
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# Memories
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/NLDM/$(sram).lib)
+
+# Corners
+export CORNERS = slow fast
+MACRO_SLOW_LIBS = $(ADDITIONAL_LIBS)
+MACRO_FAST_LIBS = $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/timing.tcl
+
+# Repair hold with 15 ps to spare
+# A partition's hold reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# Routing
+export MIN_ROUTING_LAYER = M2

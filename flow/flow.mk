@@ -1,0 +1,89 @@
+# Implementation flow targets
+FLOW_LEVELS = mme_bank mme_seq mme_top
+FLOW_PARTITIONS = mme_bank mme_seq
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_RTL_DIR ?= $(FLOW_ROOT)/rtl
+FLOW_SDC_DIR ?= $(FLOW_ROOT)/constraints
+FLOW_BUILD = $(FLOW_ROOT)/build/flow
+FLOW_CORES = 4
+ABSTRACT_SOURCE ?= 6_final
+
+# Read every RTL file except the behavioural SRAM models
+FLOW_RTL = $(filter-out $(FLOW_RTL_DIR)/sram/%,$(wildcard $(FLOW_RTL_DIR)/*.sv $(FLOW_RTL_DIR)/*/*.sv))
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
+# given on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Map logic for the core clock's period
+# The level's SDC is read through a copy in which ORFS cannot find the period.
+FLOW_PERIOD_PS = 1111
+
+flow_work = $(FLOW_BUILD)/$(1)
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_views = $(FLOW_BUILD)/$(1)/views
+flow_args = -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(call flow_work,$(1)) \
+  FLOW_BUILD=$(FLOW_BUILD) \
+  VERILOG_FILES="$(FLOW_RTL)" \
+  SDC_FILE=$(call flow_work,$(1))/constraints.sdc \
+  CONSTRAINTS_FILE=$(FLOW_SDC_DIR)/$(1).sdc \
+  ABC_CLOCK_PERIOD_IN_PS=$(FLOW_PERIOD_PS) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Stages by their ORFS targets
+# Synthesis ends at the netlist, which the top can write before any
+# partition has views.
+flow_stage_synth = $(call flow_results,$(1))/1_2_yosys.v
+flow_stage_floorplan = floorplan
+flow_stage_place = place
+flow_stage_cts = cts
+flow_stage_route = route
+flow_stage_final = finish
+flow_stage_gds = gds
+flow_stage_clean = clean_all
+
+# Read each level's constraints through a one-line copy
+# ORFS copies the SDC into its results folder, where the level's SDC would
+# no longer find the files that it sources beside itself. The copy is renewed
+# whenever any constraint file changes, so synthesis reruns then.
+$(FLOW_BUILD)/%/constraints.sdc: $(FLOW_SDC_DIR)/%.sdc $(wildcard $(FLOW_SDC_DIR)/*.sdc)
+	mkdir -p $(@D)
+	echo "source $(FLOW_SDC_DIR)/$*.sdc" > $@
+
+define FLOW_LEVEL_RULES
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final flow-$(1)-gds flow-$(1)-clean
+flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final flow-$(1)-gds flow-$(1)-clean: flow-$(1)-%: $(FLOW_BUILD)/$(1)/constraints.sdc
+	$$(MAKE) $$(call flow_args,$(1)) $$(call flow_stage_$$*,$(1))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
+
+# Partition views for the top
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+define FLOW_VIEW_RULES
+.PHONY: flow-$(1)-abstract
+flow-$(1)-abstract: $(call flow_views,$(1))/$(1).lef
+
+$(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/$(ABSTRACT_SOURCE).odb
+	mkdir -p $(call flow_views,$(1))
+	for corner in slow fast; do \
+	  $$(MAKE) $$(call flow_args,$(1)) CORNERS=$$$$corner VIEW_CORNER=$$$$corner \
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_DIR=$(call flow_views,$(1)) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run || exit 1; \
+	done
+
+$(call flow_results,$(1))/$(ABSTRACT_SOURCE).odb: $(FLOW_BUILD)/$(1)/constraints.sdc
+	$$(MAKE) $$(call flow_args,$(1)) $$(flow_source_$(ABSTRACT_SOURCE))
+endef
+flow_source_3_place = place
+flow_source_4_cts = cts
+flow_source_5_route = route
+flow_source_6_final = finish
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_VIEW_RULES,$(level))))
+
+# The top reads the partitions' views from its floorplan on
+flow-mme_top-floorplan flow-mme_top-place flow-mme_top-cts flow-mme_top-route flow-mme_top-final flow-mme_top-gds: \
+  $(foreach level,$(FLOW_PARTITIONS),$(call flow_views,$(level))/$(level).lef)

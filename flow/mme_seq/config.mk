@@ -1,0 +1,22 @@
+# Sequencer partition
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = mme_seq
+export DESIGN_NICKNAME = mme_seq
+SRAMS = fakeram_256x64 fakeram7_64x28
+
+# Floorplan
+export DIE_AREA = 0 0 59.184 181.44
+export CORE_AREA = 0 0 59.184 181.44
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/seq_macros.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/seq_pins.tcl
+export IO_PLACER_V = M3 M5
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export SCAN_CHAINS = 4
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export SPARE_ANCHORS = u_issue/* u_rdq/*
+
+# Routing
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,40 @@
+# Engine top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export DESIGN_NAME = mme_top
+export DESIGN_NICKNAME = mme_top
+
+# Partition views
+# Synthesis takes the views' Liberty cells in place of the partitions' RTL.
+# Before the partitions have views, it black-boxes them instead, and reads
+# the Liberty of the SRAMs that their RTL names.
+PARTITIONS = mme_bank mme_seq
+VIEW_LIBS = $(wildcard $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_slow.lib))
+ifeq ($(VIEW_LIBS),)
+SRAMS = fakeram_256x64 fakeram7_64x28
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+else
+export ADDITIONAL_LEFS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef)
+export ADDITIONAL_LIBS = $(VIEW_LIBS)
+endif
+MACRO_SLOW_LIBS = $(ADDITIONAL_LIBS)
+MACRO_FAST_LIBS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_fast.lib)
+export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
+
+# Floorplan
+export DIE_AREA = 0 0 384.48 192.24
+export CORE_AREA = 0 0 384.48 192.24
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_V = M5 M7
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export SCAN_CHAINS = 2
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Routing
+export MAX_ROUTING_LAYER = M7

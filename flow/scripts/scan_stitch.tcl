@@ -1,0 +1,220 @@
+# Scan chain stitching
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find an instance's centre in microns
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# Order points in bands of 10 um, alternating direction
+proc serpentine_key { point } {
+  lassign $point x y
+  set band [expr { int($y / 10.0) }]
+  set along [expr { $band % 2 == 0 ? $x : 1000000.0 - $x }]
+  return [format "%06d %012.3f" $band $along]
+}
+
+# Find or create the net on an output pin
+proc output_net { iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Find the pin that drives a net
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the registers and their clock branches
+# Every SDF cell is a scan register, since synthesis and repair may not use
+# them. A branch is the clock gate or buffer that drives the clock net.
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set driver [driver_of $clock]
+  set branch [expr { $driver == "" ? [$clock getName] : [[$driver getInst] getName] }]
+  dict lappend branches $branch $inst
+}
+
+# Order registers branch by branch along a serpentine path
+set keyed_branches [list]
+dict for {branch insts} $branches {
+  set x 0.0
+  set y 0.0
+  set keyed [list]
+  foreach inst $insts {
+    set point [center $inst]
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+    lappend keyed [list [serpentine_key $point] $inst]
+  }
+  set count [llength $insts]
+  set centroid [list [expr { $x / $count }] [expr { $y / $count }]]
+  set ordered [lmap item [lsort -index 0 $keyed] { lindex $item 1 }]
+  lappend keyed_branches [list [serpentine_key $centroid] $ordered]
+}
+
+# Enter each branch at the end nearer the previous branch's last register
+set registers [list]
+foreach item [lsort -index 0 $keyed_branches] {
+  set ordered [lindex $item 1]
+  if { [llength $registers] > 0 } {
+    lassign [center [lindex $registers end]] x y
+    lassign [center [lindex $ordered 0]] first_x first_y
+    lassign [center [lindex $ordered end]] last_x last_y
+    if { abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y) } {
+      set ordered [lreverse $ordered]
+    }
+  }
+  lappend registers {*}$ordered
+}
+
+# Cut the register list into this level's own chains
+set own_chains $::env(SCAN_CHAINS)
+set total [llength $registers]
+set segments [list]
+for { set chain 0 } { $chain < $own_chains } { incr chain } {
+  set first [expr { $chain * $total / $own_chains }]
+  set last [expr { ($chain + 1) * $total / $own_chains - 1 }]
+  set members [lrange $registers $first $last]
+
+  # Move a synchronizer stage off the end of the chain
+  # A chain that ends on a synchronizer's first stage puts a metastable
+  # register on a scan output.
+  set end [expr { [llength $members] - 1 }]
+  for { set index $end } { $index >= 0 } { incr index -1 } {
+    if { ![string match -nocase *sync* [[lindex $members $index] getName]] } {
+      break
+    }
+  }
+  if { $index >= 0 && $index != $end } {
+    set register [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $register
+  }
+  lappend segments [list registers $members]
+}
+puts "Scan: $total registers in [llength $branches] clock branches, $own_chains own chains"
+
+# Add the chains of hardened blocks
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  for { set index 0 } { [$inst findITerm "scan_in\[$index\]"] != "NULL" } { incr index } {
+    lappend segments [list block [list $inst $index]]
+  }
+}
+
+# Deal the segments out over the scan ports
+set port_chains 0
+while { [$block findBTerm "scan_in\[$port_chains\]"] != "NULL" } {
+  incr port_chains
+}
+set chain_segments [lrepeat $port_chains [list]]
+set index 0
+foreach segment $segments {
+  set chain [expr { $index % $port_chains }]
+  lset chain_segments $chain [concat [lindex $chain_segments $chain] [list $segment]]
+  incr index
+}
+
+# Stitch each chain from its input port to its output port
+# SDFH has only QN, so every register inverts the shifted data. A DLLx1
+# lockup latch, clocked by the launching branch, sits wherever the chain
+# changes clock branch or level. It is placed at the capturing pin, because
+# its own output has only half a cycle.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set latches 0
+for { set chain 0 } { $chain < $port_chains } { incr chain } {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set shift_net [$input getNet]
+  if { $shift_net == "NULL" } {
+    set shift_net [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $shift_net
+  }
+  set last_branch ""
+  set last_clock ""
+  set length 0
+  foreach segment [lindex $chain_segments $chain] {
+    lassign $segment kind content
+    if { $kind == "registers" } {
+      set steps [lmap inst $content { list $inst [$inst findITerm SI] [$inst findITerm QN] [$inst findITerm CLK] }]
+    } else {
+      lassign $content inst index
+      set steps [list [list $inst [$inst findITerm "scan_in\[$index\]"] \
+        [$inst findITerm "scan_out\[$index\]"] [$inst findITerm clk]]]
+    }
+    foreach step $steps {
+      lassign $step inst scan_input scan_output clock_pin
+      set clock [$clock_pin getNet]
+      set driver [driver_of $clock]
+      set branch [expr { $kind == "block" ? [$inst getName] : ($driver == "" ? [$clock getName] : [[$driver getInst] getName]) }]
+
+      # Add a lockup latch between branches
+      if { $last_branch != "" && ($branch != $last_branch || $kind == "block") } {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+        [$latch findITerm D] connect $shift_net
+        [$latch findITerm CLK] connect $last_clock
+        set shift_net [output_net [$latch findITerm Q] "scan_lockup_${chain}_${latches}_q"]
+        lassign [$scan_input getAvgXY] found x y
+        $latch setLocation [expr { int($x) }] [expr { int($y) }]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+
+      # Shift into this step
+      $scan_input disconnect
+      $scan_input connect $shift_net
+      set shift_net [output_net $scan_output "scan_shift_${chain}_$length"]
+      set last_branch $branch
+      set last_clock $clock
+      incr length
+    }
+  }
+
+  # Drive the output port in place of its tie cell
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set sink $output
+  set net [$output getNet]
+  if { $net != "NULL" } {
+    set driver [driver_of $net]
+    if { $driver != "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      set sink [[$driver getInst] findITerm A]
+    }
+  }
+  $sink disconnect
+  $sink connect $shift_net
+  puts "Scan: chain $chain has $length steps"
+}
+puts "Scan: added $latches lockup latches"
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if { ![regexp {^TIE(H|L)} [[$inst getMaster] getName] -> level] } {
+    continue
+  }
+  set net [[$inst findITerm $level] getNet]
+  if { $net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) } {
+    odb::dbInst_destroy $inst
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+global_connect

@@ -12,6 +12,9 @@ module mme_ref;
   logic [27:0] descriptor [0:63];
   int length;
 
+  // Head register, loaded with program entries 0 to 2 and never reset
+  logic [31:0] head_entry [0:2];
+
   // Memory image in port order
   logic [63:0] memory_word [0:WORDS-1];
   logic [7:0] memory_known [0:WORDS-1];
@@ -93,6 +96,11 @@ module mme_ref;
   bit issued_fwd [0:1];
   bit issued_sup [0:1];
 
+  // Operations that waited in IR0 and IR1 in the last stepped cycle, and why
+  int waited_op [0:1];
+  bit waited_busy [0:1];
+  bit waited_pair [0:1];
+
   // Write log for the writes that a core reset cancels
   int log_count;
   int log_cycle [0:31];
@@ -157,6 +165,9 @@ module mme_ref;
     for (int i = 0; i < 1024; i++) begin
       program_entry[i] = '0;
     end
+    for (int i = 0; i < 3; i++) begin
+      head_entry[i] = '0;
+    end
     for (int i = 0; i < 64; i++) begin
       descriptor[i] = '0;
     end
@@ -168,6 +179,14 @@ module mme_ref;
     count_reads = 0;
     count_writes = 0;
     clear_core();
+  endtask
+
+  // Write one program entry, as the load port does to the SRAM and the head register
+  task automatic load_program(input int index, input logic [31:0] value);
+    program_entry[index] = value;
+    if (index < 3) begin
+      head_entry[index] = value;
+    end
   endtask
 
   function automatic int width_bytes(input logic [1:0] width);
@@ -331,6 +350,18 @@ module mme_ref;
     end
     issued = (issue[0] ? 1 : 0) + (issue[1] ? 1 : 0);
 
+    // Record why IR0 and IR1 waited, leaving out an IR1 held behind IR0
+    for (int i = 0; i < 2; i++) begin
+      waited_op[i] = -1;
+      waited_busy[i] = 0;
+      waited_pair[i] = 0;
+      if (pq_count > i && !issue[i] && (i == 0 || issue[0])) begin
+        waited_op[i] = pq_op[i];
+        waited_pair[i] = (i == 1) && (pq_word[1][4:0] == pq_word[0][4:0]);
+        waited_busy[i] = !waited_pair[i] && sub_busy(pq_word[i][4:0]);
+      end
+    end
+
     // Issue in port order against the memory image
     new_rmw_count = 0;
     for (int i = 0; i < issued; i++) begin
@@ -448,7 +479,7 @@ module mme_ref;
         int head;
         head = 0;
         while (group_count < 4) begin
-          group_entry[group_count] = program_entry[head % length];
+          group_entry[group_count] = head_entry[head % length];
           group_count++;
           head++;
         end

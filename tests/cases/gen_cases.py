@@ -205,9 +205,144 @@ def build_basic(table, rng):
     return program
 
 
+# Short program for the head register test; None stands for a write of memory 0
+def build_head(memories, rng):
+    program = []
+    for memory in memories:
+        if memory is None:
+            program.append(entry(WRITE, 0, rng, mode=rng.choice([0, 3])))
+        else:
+            program.append(entry(READ, memory, rng, mode=rng.choice([0, 3])))
+    mark_last_read(program, len(program))
+    return program
+
+
+# Directed cases from the counterexamples of the Murphi models. A directed
+# entry takes its operand offset from bits [31:20] (mode 4), so that every
+# operation lands on a chosen word of the region at REGION_BASE.
+DIRECTED = 4
+REGION_BASE = 0x100
+FULL_MEMORY = 0
+NARROW_MEMORY = 24
+IDLE = 15
+NO_TAG = 0
+FORWARD = 1
+SUPERSEDE = 2
+
+
+def word(sub_bank, row):
+    return row * 32 + sub_bank
+
+
+def directed_entry(kind, memory, target):
+    offset = target - REGION_BASE
+    assert 0 <= offset < 4096
+    return kind | (memory << 1) | (DIRECTED << 11) | (offset << 20)
+
+
+# One operation of a directed case, with the outcome that the bench checks
+def op(kind, target, cycle=None, lane=0, tag=NO_TAG, pair=0, busy=0, narrow=False):
+    memory = NARROW_MEMORY if narrow else FULL_MEMORY
+    return {"entry": directed_entry(kind, memory, target), "cycle": cycle, "lane": lane, "tag": tag,
+            "pair": pair, "busy": busy, "read": kind == READ}
+
+
+# Expectation word: [19:16] cycles after the previous beat was taken before
+# this beat is offered (15: once the engine is idle), [15:12] case, [11:8]
+# issue cycle plus 2, [7] lane, [6:5] tag, [4] read due on the link 7 cycles
+# after issue, [3:2] cycles waited in IR1 behind the same sub-bank, [1:0]
+# cycles waited on a busy sub-bank.
+def expectation(operation, release, case):
+    value = release << 16
+    if case:
+        value |= case << 12
+        value |= (operation["cycle"] + 2) << 8
+        value |= operation["lane"] << 7
+        value |= operation["tag"] << 5
+        value |= int(operation["read"]) << 4
+        value |= operation["pair"] << 2
+        value |= operation["busy"]
+    return value
+
+
+def build_counterexamples():
+    program = []
+    expect = []
+
+    def beats(case, schedule):
+        for release, first, second in schedule:
+            for position, operation in enumerate((first, second)):
+                program.append(operation["entry"])
+                expect.append(expectation(operation, release if position == 0 else 0, case))
+
+    def run_case(case, sub_bank, row, schedule):
+        w = word(0, row)
+        s0r1 = word(0, row + 1)
+        s1r0 = word(sub_bank, row)
+        s1r1 = word(sub_bank, row + 1)
+
+        # Write every word of the case with known data
+        beats(0, [(IDLE, op(WRITE, w), op(WRITE, s1r0)), (1, op(WRITE, s0r1), op(WRITE, s1r1))])
+
+        beats(case, schedule(w, s0r1, s1r0, s1r1))
+
+        # Read back the words that the case wrote
+        beats(0, [(IDLE, op(READ, w), op(READ, s1r0))])
+
+    # Forward tag: the read of W in cycle 1 takes the merge from the write
+    # buffer. A read of S1R1 in cycle -1 holds the read of S1R0 back one cycle
+    # (same sub-bank), so that the read of W issues alone.
+    run_case(1, 1, 16, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, s1r1, -1), op(READ, s1r0, 0, pair=1)),
+        (1, op(WRITE, w, 0, 1, narrow=True), op(READ, w, 1, tag=FORWARD)),
+    ])
+
+    # Supersede: the 64-bit write of W in cycle 1 must survive the narrow
+    # write's write-back in cycle 4, as the read of W in cycle 5 shows.
+    run_case(2, 9, 20, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, s1r0, 0), op(WRITE, w, 0, 1, narrow=True)),
+        (1, op(READ, s1r0, 1), op(WRITE, w, 1, 1, tag=SUPERSEDE)),
+        (4, op(READ, w, 5), op(READ, s1r0, 5, 1)),
+    ])
+
+    # Scoreboard: the read of S1R0 offered in cycle 2 meets the write-back
+    # slot of the narrow write from cycle 0 and issues in cycle 3.
+    run_case(3, 25, 24, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, s0r1, 0), op(WRITE, s1r0, 0, 1, narrow=True)),
+        (2, op(READ, w, 2), op(READ, s1r0, 3, busy=1)),
+    ])
+
+    # Scoreboard across banks: S1 is in another bank partition of the same
+    # side. The narrow write of S1R0 offered in cycle 3 waits for the
+    # write-back of cycle 1 and issues alone in cycle 4.
+    run_case(4, 16, 28, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, w, 0), op(WRITE, s1r0, 0, 1)),
+        (1, op(READ, w, 1), op(WRITE, s1r0, 1, 1, narrow=True)),
+        (2, op(WRITE, w, 3, narrow=True), op(WRITE, s1r0, 4, busy=1, narrow=True)),
+    ])
+
+    # Return latency: two reads issued together are on the link in cycle 7.
+    run_case(5, 16, 32, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, w, 0), op(READ, s1r0, 0, 1)),
+    ])
+
+    # Record narrow flag: the 64-bit write of W in cycle 2 follows a 64-bit
+    # write of W, and takes no supersede tag. A read of S0R1 in cycle -1 holds
+    # the read of W back one cycle, so that the last write issues alone.
+    run_case(6, 16, 36, lambda w, s0r1, s1r0, s1r1: [
+        (IDLE, op(READ, s0r1, -1), op(READ, w, 0, pair=1)),
+        (1, op(WRITE, s1r0, 0, 1, narrow=True), op(READ, s1r0, 1, tag=FORWARD)),
+        (1, op(WRITE, w, 1, 1), op(WRITE, w, 2)),
+    ])
+
+    mark_last_read(program, len(program))
+    return program, expect
+
+
 def write_hex(name, values, digits, count):
     path = os.path.join(HERE, name)
     with open(path, "w") as handle:
+        handle.write("// Generated by tests/cases/gen_cases.py; do not edit\n")
         for index in range(count):
             value = values[index] if index < len(values) else 0
             handle.write(f"{value:0{digits}x}\n")
@@ -222,6 +357,11 @@ def main():
     write_hex("hazards.prog.hex", build_hazards(rng), 8, 64)
     write_hex("backpressure.prog.hex", build_backpressure(table, rng), 8, 48)
     write_hex("basic.prog.hex", build_basic(table, rng), 8, 24)
+    write_hex("head_long.prog.hex", build_head([8, 9, 12, None, 2], rng), 8, 5)
+    write_hex("head_short.prog.hex", build_head([19, 21], rng), 8, 2)
+    program, expect = build_counterexamples()
+    write_hex("counterexamples.prog.hex", program, 8, len(program))
+    write_hex("counterexamples.expect.hex", expect, 5, len(expect))
 
 
 if __name__ == "__main__":

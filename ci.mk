@@ -10,10 +10,12 @@ CI_TOP_NETLIST = build/flow/mme_top/results/asap7/mme_top/base/1_2_yosys.v
 ci: ci-bench ci-early-seq ci-early-bank ci-early-top ci-floorplan
 	@echo "ci: every step passed"
 
-# Check the lock, the design description and the bench
+# Check the lock, the design description, the bench and its mutants
 ci-bench:
-	@echo "ci: lock, design and bench of mme_top"
-	signoff run signoff/mme_top.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/top
+	@echo "ci: lock, design, bench and mutants of mme_top"
+	signoff run signoff/mme_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/top
+	@echo "ci: four-state check of the control outputs"
+	bash scripts/xcheck.sh
 
 # Hold each level's constraints to its limits before routing
 ci-early-seq: flow-mme_seq-place

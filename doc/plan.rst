@@ -321,8 +321,8 @@ The die is 384.48 x 192.24 um, a 2:1 rectangle. It holds three columns.
 
    +------+-----------------+------+--------+------+-----------------+
    |      |    u_bank0      |      |        |      |    u_bank1      |
-   | west | 145.152 x 90.72 | chan | u_seq  | chan |   (mirrored)    |
-   | chan +-----------------+ nel  | 59.184 | nel  +-----------------+
+   | west | 146.016 x 90.72 | chan | u_seq  | chan |   (mirrored)    |
+   | chan +-----------------+ nel  | 57.456 | nel  +-----------------+
    |      | channel 10.8 um |      |   x    |      | channel 10.8 um |
    |      +-----------------+      | 181.44 |      +-----------------+
    |      |    u_bank2      |      |        |      |    u_bank3      |
@@ -330,7 +330,7 @@ The die is 384.48 x 192.24 um, a 2:1 rectangle. It holds three columns.
    +------+-----------------+------+--------+------+-----------------+
                                   south channel 10.8 um (streams)
 
-Widths: 11.664 (west channel) + 145.152 + 11.664 + 59.184 + 11.664 + 145.152
+Widths: 11.664 (west channel) + 146.016 + 11.664 + 57.456 + 11.664 + 146.016
 = 384.48 um. Heights: 90.72 + 10.8 + 90.72 = 192.24 um for the banks, and
 181.44 + 10.8 = 192.24 um for the sequencer column. Every channel is under the
 12 um limit. All top cells sit in channels, and above the partitions the top
@@ -354,24 +354,32 @@ Size
 ~~~~
 
 The partitions are sized so that cells and macros fill 56% of each. The cell
-areas come from the first placement and clock tree of each partition, scan
-flops included (run record *First placement of the partitions*), with 5% added
-for hold repair and routing.
+areas come from the placement and clock tree of each partition, scan flops
+and hold buffers included (run records *First placement of the partitions*
+and *Placement on the derived floorplan*). Routing is expected to add about
+1%.
 
-============ ======= ========= ========= ========= ================ ======
-Partition    SRAM    Cells     Cells     Planned   Outline          Use
-             um2     placed    with tree cells
-============ ======= ========= ========= ========= ================ ======
-mme_bank     5,618   1,582     1,751     1,840     145.152 x 90.72  56.6%
-mme_seq      1,580   3,934     4,190     4,400     59.184 x 181.44  55.7%
-============ ======= ========= ========= ========= ================ ======
+============ ======= ========= ========= ================ =========
+Partition    SRAM    Cells     Cells     Outline          Use with
+             um2     placed    with tree                  tree
+============ ======= ========= ========= ================ =========
+mme_bank     5,618   1,658     1,810     146.016 x 90.72  56.1%
+mme_seq      1,580   4,002     4,250     57.456 x 181.44  55.9%
+============ ======= ========= ========= ================ =========
+
+Cell areas include the tap cells, which count towards utilization as they do
+in sign-off.
 
 The bank's height is set by its two stacked SRAMs (84 um) and the die's 2:1
-outline, which then fixes every width. The first synthesis counted 8,532
-cells in a bank and 15,873 in the sequencer (at OPQ_DEPTH 16), about half of
-the first estimate of 19,000 each, because the banks hold no address logic and
-the sequencer stores only the 13 offset bits that reach an address. The
-placed netlists, with scan and buffers, hold 13,654 and 27,742 cells.
+outline, which then fixes every width.
+
+Synthesis counts 13,383 cells in a bank and 27,540 in the sequencer (at
+OPQ_DEPTH 20), SRAMs included, and 1,608 of the top's own, 82,680 in all
+(run record *First synthesis*). The first estimate was 19,000 for each
+partition and 105,000 in all. The banks hold no address logic, and the
+sequencer stores only the 13 offset bits that reach an address, so the
+planned size is now the synthesized count. OPQ_DEPTH is at the top of its
+range, which brings the count nearest the estimate.
 
 Bank partition
 ~~~~~~~~~~~~~~

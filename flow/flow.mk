@@ -87,3 +87,13 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_VIEW_RULES,$(level))))
 # The top reads the partitions' views from its floorplan on
 flow-mme_top-floorplan flow-mme_top-place flow-mme_top-cts flow-mme_top-route flow-mme_top-final flow-mme_top-gds: \
   $(foreach level,$(FLOW_PARTITIONS),$(call flow_views,$(level))/$(level).lef)
+
+# Stage figures for the run records (STAGE=3_place, 4_cts, 5_route, 6_final)
+STAGE ?= 3_place
+define FLOW_REPORT_RULES
+.PHONY: flow-$(1)-report
+flow-$(1)-report:
+	$$(MAKE) $$(call flow_args,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=stage_$$(STAGE) STAGE_ODB=$$(STAGE) run
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_REPORT_RULES,$(level))))

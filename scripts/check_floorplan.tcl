@@ -72,10 +72,20 @@ foreach inst $macros {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / [area $core] }]
 set figures [format "%.1f%% (cells %.0f + macros %.0f over core %.0f um2)" $utilization $cell_area $macro_area [area $core]]
+# Before the clock tree, allow for the 2.5 points that the tree and hold
+# repair add, as the specification's Size table shows.
+set has_tree 0
+foreach inst $cells {
+  if { [string match "clkbuf*" [$inst getName]] } {
+    set has_tree 1
+    break
+  }
+}
+set low [expr { $has_tree ? 55.0 : 52.5 }]
 if { $level == "mme_top" } {
   puts "check_floorplan: utilization  $figures, no target at the top"
 } else {
-  report utilization [expr { abs($utilization - 56.0) <= 1.0 }] "$figures, target 56 +- 1"
+  report utilization [expr { $utilization >= $low && $utilization <= 57.0 }] "$figures, target 56, $low to 57 [expr { $has_tree ? {with} : {before} }] the clock tree"
 }
 
 # Check the keep-out around each macro

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+over the slow and fast corners from ``make flow-LEVEL-report STAGE=...``,
+with placement parasitics and ideal clocks before the tree and propagated
+clocks after it. Area is standard cells with taps. Nothing here has been
+through sign-off's extraction.
+
+===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
+Run   Inputs    Level     Stage      Setup WNS Setup TNS Hold WNS Overflow DRC   Cells um2  Record
+===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
+p1    a044e95   mme_bank  tree       +111.5    0         +8.3     n/a      n/a   1,751      First placement of the
+      (first                                                                                partitions
+      outline)
+p1              mme_seq   tree       +6.3      0         +8.9     n/a      n/a   4,190
+p1              mme_top   placed     -111      -13,800   n/a      n/a      n/a   channels
+p2    a044e95   mme_bank  placed     +66.9     0         n/a      n/a      n/a   1,576      Placement on the
+                                                                                            derived floorplan
+p2              mme_seq   placed     +35.8     0         n/a      n/a      n/a   3,951
+p3    866c477   mme_bank  placed     +74.5     0         n/a      n/a      n/a   1,658
+p3              mme_bank  tree       +29.8     0         +7.1     n/a      n/a   1,810
+p3              mme_seq   placed     +22.3     0         n/a      n/a      n/a   4,002
+p3              mme_seq   tree       +8.0      0         +13.6    n/a      n/a   4,250
+p3              mme_top   placed     -29.5     -34.4     n/a      n/a      n/a   channels
+===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
+
+Slack in ps. Hold is not meaningful before the tree. Overflow and DRC wait for
+routing.
+
+The records in this folder are *First synthesis*, *First placement of the
+partitions* and *Placement on the derived floorplan*. The pictures in this
+folder show the placed levels of run p3: the top with its partitions as
+blocks and the top's cells in the channels, a bank, and the sequencer.

@@ -113,5 +113,61 @@ bench run is named by its plusargs (for example ``test=hazards``).
      - The floorplan's widths summed to 406 um on a 400 um die; at 400 um
        the partitions reached 56.8% and 56.7%.
      - low
-     - Banks 160 x 94 um, sequencer 42 x 188 um, die 398 x 200 um.
+     - Banks 160 x 94 um, sequencer 42 x 188 um, die 398 x 200 um. Revised
+       after the first placement (below).
      - The project's floorplan check (outline, utilization, channel widths).
+
+Review of the first revision
+----------------------------
+
+After the first synthesis and placement, the specification was revised: the
+outline was derived from placed areas, the write record was reduced to the
+two writes of age 1, OPQ_DEPTH was set to 20, and the head register holds
+entries 0 to 2. The revision went through the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The head register is the only copy of entries 0 to 2 that a wrap
+       reads. Reset with the other registers, it reads zeros after a core
+       reset, and a restart without reloading the program (LENGTH 5) issues
+       operations 5 to 7 to memory 0.
+     - high
+     - The head register has no reset, like the program SRAMs, and the
+       specification says so. Scan shift changes it, so a scan test is
+       followed by a program load.
+     - ``test=core_reset`` (restart without reload at LENGTH 5, 2 and 3).
+   * - V2
+     - The size table rested on the sequencer's placement at OPQ_DEPTH 16
+       without scan. Four more entries and SDFH flops put it near 57%.
+     - medium
+     - The outline was derived again from placements with scan flops,
+       the clock tree and hold buffers at OPQ_DEPTH 20. The depth stays at 20
+       because the requirements make it the sizing parameter.
+     - Run records *First placement of the partitions* and *Placement on
+       the derived floorplan*; the floorplan check.
+   * - V3
+     - Origins off the site and track grids: the north banks at y = 98.67
+       put their M4 and M6 pins between the top's tracks.
+     - low
+     - Every origin and size on a 0.432 x 2.16 um grid; partition pins on
+       M4 and M5 only.
+     - The floorplan check (pin sides and layers).
+   * - V4
+     - The hop length was given as 99 um; a broadcast bit feeds two banks,
+       so its net is about 111 um.
+     - low
+     - Corrected in the specification; still about 25 ps of wire.
+     - Routed hop timing at the top (not yet run).
+
+The review found the two-entry write record sound: it worked the forward,
+supersede, same-sub-bank and age-2 cases and found that keeping only the
+writes of age 1 never changes an outcome, as the pipeline model also shows.
+

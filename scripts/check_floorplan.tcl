@@ -362,6 +362,22 @@ foreach bterm [$block getBTerms] {
 }
 report pin-layers [expr { [llength $high] == 0 }] "[llength $high] signal pins above $top_layer [lrange $high 0 3]"
 
+# Check that every supply pin is on a supply net
+set loose [list]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report supplies [expr { [llength $loose] == 0 }] "[llength $loose] supply pins off their nets [lrange $loose 0 3]"
+
 # Finish
 if { $failures > 0 } {
   puts "check_floorplan: $level FAIL, $failures checks missed"

@@ -84,3 +84,6 @@ report_wns
 
 # Report the Vt mix
 source $::env(FLOW_SCRIPTS)/vt_mix.tcl
+
+# Connect the repair buffers to the supplies
+source $::env(FLOW_SCRIPTS)/connect_supplies.tcl

@@ -8,13 +8,14 @@ LEVELS = mme_bank mme_seq mme_top
 include flow/flow.mk
 include ci.mk
 
-.PHONY: help model bench xcheck signoff clean
+.PHONY: help model bench xcheck scan signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
 	@echo "make model       protocol and pipeline models (rumur)"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make xcheck      four-state check of the control outputs"
+	@echo "make scan        scan shift simulation through every chain of every level"
 	@echo "make flow-LEVEL-STAGE   implementation flow (see flow/flow.mk)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
@@ -30,11 +31,24 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
+# Scan shift simulation through every chain
+# SCAN_STAGE picks the database (6_final, or 4_cts and 3_place before routing).
+SCAN_STAGE ?= 6_final
+SCAN_PARTITION_STAGE ?= $(SCAN_STAGE)
+SCAN_SIMULATOR ?= verilator
+SCAN_TARGETS = $(addprefix scan-,$(LEVELS))
+.PHONY: $(SCAN_TARGETS)
+scan: $(SCAN_TARGETS)
+$(SCAN_TARGETS): scan-%:
+	bash scripts/scan_shift.sh --stage $(SCAN_STAGE) --partition-stage $(SCAN_PARTITION_STAGE) \
+	  --simulator $(SCAN_SIMULATOR) $*
+
 # Full sign-off of every level
 signoff: $(foreach level,$(LEVELS),flow-$(level)-gds)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || exit 1; \
 	done
+	$(MAKE) scan
 
 clean:
-	rm -rf build/flow build/signoff build/signoff-*
+	rm -rf build/flow build/signoff build/signoff-* build/scan

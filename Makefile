@@ -49,6 +49,7 @@ signoff: $(foreach level,$(LEVELS),flow-$(level)-gds)
 	  signoff run signoff/$$level.toml || exit 1; \
 	done
 	$(MAKE) scan
+	python3 scripts/ir_sum.py
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-* build/scan

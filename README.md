@@ -36,7 +36,7 @@ floorplans and the bank and sequencer have clock trees. Routing, GDS and the
 | Static IR drop | 3% per rail (0.75% each partition, 2.25% top) | not run | open |
 | Throughput | 2 operations per clock | 2,000 per 1,000 cycles | bench `test=workload`, commit 1112036 |
 | Read latency | at most 10 cycles | 7 cycles | bench `test=workload`, commit 1112036 |
-| Modes | func and shift, full scan, clock gating | four chains per partition, two at the top, all flops on chains; clock gates from synthesis | floorplan check, run p3 |
+| Modes | func and shift, full scan, clock gating | four chains per partition, two at the top, every flop on a chain; clock gates from synthesis; scan shift simulation passes on every chain of every level (9,171 registers on the eight top chains) | floorplan check and `make scan` on run p3 |
 | Sign-off | SIGNOFF PASS at every level | not run on routed levels | open |
 
 ## What is closed and what is open
@@ -53,12 +53,19 @@ Closed:
 - Four-state check of the control outputs under Icarus (`make xcheck`).
 - Floorplans derived from placed areas, every level placed within 5% of the
   period at SS.
+- Scan shift simulation through every chain of every level (`make scan`),
+  on the treed partitions and the placed top.
 
 Open:
 
 - Routing, GDS, partition views from routed layouts, and the top's clock tree.
-- `signoff run` on every level in both modes, and the flat timing, IR drop and
-  scan shift scripts.
+- `signoff run` on every level in both modes, and the flat timing script.
+  The bump sources of the top and the project's own sum of the levels' drops
+  (`scripts/ir_sum.py`) are written but have no sign-off IR figures to read
+  yet.
+- The top's eight scan chains are unbalanced (544 to 1,696 registers),
+  because the stitch deals segments in turn without knowing the partitions'
+  chain lengths.
 - One mutant survives (a lost reset of the fetch unit's start detector); it
   can only show with a one-cycle core reset, which the specification rules
   out.
@@ -88,7 +95,8 @@ Other targets:
 | `make xcheck` | four-state check of the control outputs |
 | `make flow-LEVEL-STAGE` | implementation flow of `mme_bank`, `mme_seq` or `mme_top` up to `synth`, `floorplan`, `place`, `cts`, `route`, `final` or `gds` |
 | `make flow-LEVEL-report STAGE=4_cts` | slack and area of a stage's database |
-| `make signoff` | every level to GDS, then `signoff run` on each |
+| `make scan` | scan shift simulation of every level (`SCAN_STAGE=4_cts` before routing) |
+| `make signoff` | every level to GDS, then `signoff run` on each, the scan shift simulation and the IR-drop sum |
 
 `build/` holds everything that is built. Keep it as a link to a folder
 outside the checkout (for example `/var/cache`), so that a clean clone starts

@@ -43,6 +43,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair
+# Slew and capacitance are repaired to 80% and 90% of their limits, because
+# routing adds to both: a routed bank had 15 pins over the 320 ps slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
@@ -51,7 +57,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# Smaller leaf clusters keep clock-pin slew under sign-off's 60 ps at the
+# typical corner; the stock clusters left 14 bank registers at 70 ps.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

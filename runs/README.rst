@@ -23,12 +23,17 @@ p3              mme_bank  tree       +29.8     0         +7.1     n/a      n/a  
 p3              mme_seq   placed     +22.3     0         n/a      n/a      n/a   4,002
 p3              mme_seq   tree       +8.0      0         +13.6    n/a      n/a   4,250
 p3              mme_top   placed     -29.5     -34.4     n/a      n/a      n/a   channels
+p4    08ec7e8   mme_bank  global     n/a       n/a       n/a      0        n/a   1,739      Global routing of the
+                          route                                                             bank
+r5    08ec7e8   mme_bank  routed     +19.7     0         +9.7     0        0     1,739      First routed bank
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
-Slack in ps. Hold is not meaningful before the tree. Overflow and DRC wait for
-routing.
+Slack in ps. Hold is not meaningful before the tree. Run r5's figures are
+sign-off's own (extracted parasitics, both modes, both corners); its DRC
+column is the router checker's count, since no GDS was written.
 
 The records in this folder are *First synthesis*, *First placement of the
-partitions* and *Placement on the derived floorplan*. The pictures in this
+partitions*, *Placement on the derived floorplan*, *Global routing of the
+bank* and *First routed bank*. The pictures in this
 folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

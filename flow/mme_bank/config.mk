@@ -7,7 +7,7 @@ SRAMS = fakeram_256x64
 
 # Floorplan
 export DIE_AREA = 0 0 146.016 90.72
-export CORE_AREA = 0 0 146.016 90.72
+export CORE_AREA = 0 0.27 146.016 90.45
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/bank_pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl

@@ -7,7 +7,7 @@ SRAMS = fakeram_256x64 fakeram7_64x28
 
 # Floorplan
 export DIE_AREA = 0 0 57.456 181.44
-export CORE_AREA = 0 0 57.456 181.44
+export CORE_AREA = 0 0.27 57.456 181.17
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/seq_macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/seq_pins.tcl
 export IO_PLACER_V = M3 M5

@@ -1,4 +1,6 @@
 # Global routing layers
+# Sourced at the floorplan, which stores the settings, and again before
+# global routing, so that a run restarted after the floorplan takes them.
 # Over the SRAMs only M5 and M6 are free, so the east-west wires of a bank
 # cross the SRAM columns on M6 alone. The platform's flat 25% derating left
 # about 600 overflowing edges there; M4 and M6, which carry no cell pins,

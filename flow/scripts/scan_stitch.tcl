@@ -198,6 +198,18 @@ for { set chain 0 } { $chain < $port_chains } { incr chain } {
       set sink [[$driver getInst] findITerm A]
     }
   }
+  # Add a port buffer where the port had none
+  # buffer_ports leaves the tied-off scan outputs alone, and sign-off wants
+  # a buffer at every port that switches.
+  if { $sink == $output } {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $shift_net
+    set shift_net [output_net [$buffer findITerm Y] "scan_out_$chain"]
+    set pin [lindex [$output getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
   $sink disconnect
   $sink connect $shift_net
   puts "Scan: chain $chain has $length steps"

@@ -10,6 +10,21 @@ set gates {
 }
 set flops {SDFHx1_ASAP7_75t_R 3}
 
+# Connect a cell's supply pins to the block's supply nets
+proc connect_supplies { inst } {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type == "POWER" || $type == "GROUND" } {
+      foreach net [[ord::get_db_block] getNets] {
+        if { [$net isSpecial] && [$net getSigType] == $type } {
+          $iterm connect $net
+          break
+        }
+      }
+    }
+  }
+}
+
 foreach anchor $::env(SPARE_ANCHORS) {
   # Find the logic that the group serves
   set x 0.0
@@ -38,9 +53,12 @@ foreach anchor $::env(SPARE_ANCHORS) {
   set group [lindex [split $anchor /] 0]
 
   # Tie the spares' inputs low from a cell of their own
+  # Supplies are connected here, because global_connect passes over cells
+  # that are already dont_touch.
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "spare_${group}_tie"]
   set low [odb::dbNet_create $block "spare_${group}_low"]
   [$tie findITerm L] connect $low
+  connect_supplies $tie
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   set_dont_touch [get_cells [$tie getName]]
@@ -55,6 +73,7 @@ foreach anchor $::env(SPARE_ANCHORS) {
           $iterm connect $low
         }
       }
+      connect_supplies $gate
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
       set_dont_touch [get_cells [$gate getName]]

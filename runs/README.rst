@@ -25,15 +25,18 @@ p3              mme_seq   tree       +8.0      0         +13.6    n/a      n/a  
 p3              mme_top   placed     -29.5     -34.4     n/a      n/a      n/a   channels
 p4    08ec7e8   mme_bank  global     n/a       n/a       n/a      0        n/a   1,739      Global routing of the
                           route                                                             bank
+r3    866c477   mme_seq   detailed   n/a       n/a       n/a      0        1,011 4,250      First detailed route of
+                          route,                                                            the sequencer
+                          stopped
 r5    08ec7e8   mme_bank  routed     +19.7     0         +9.7     0        0     1,739      First routed bank
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run r5's figures are
-sign-off's own (extracted parasitics, both modes, both corners); its DRC
-column is the router checker's count, since no GDS was written.
+sign-off's own (extracted parasitics, both modes, both corners). DRC counts
+are the router's markers, since no GDS was written.
 
 The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the
-bank* and *First routed bank*. The pictures in this
+bank*, *First routed bank* and *First detailed route of the sequencer*. The pictures in this
 folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

@@ -29,6 +29,8 @@ r3    866c477   mme_seq   detailed   n/a       n/a       n/a      0        1,011
                           route,                                                            the sequencer
                           stopped
 r5    08ec7e8   mme_bank  routed     +19.7     0         +9.7     0        0     1,739      First routed bank
+r6    770ecff   mme_bank  routed,    +25.2     0         +8.1     0        0     1,753      First routed bank
+                          GDS
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run r5's figures are

@@ -52,3 +52,33 @@ clocks       Stock leaf clusters gave 70 ps    Leaf clusters of at most 20 sinks
 Setup (+19.7 ps) and hold (+9.7 ps) were met in both modes at both corners,
 and the router's checker found no marker. Not run: design, bench, gatesim,
 equivalence, crossings, power, IR drop, DRC and LVS.
+
+Second routed bank
+------------------
+
+Run r6 repeated the bank with those fixes (commit ``770ecff``). Detailed
+routing converged in five passes (3,399, 359, 5, 0 markers), the flow's
+power-grid report passed, and the GDS was written. The same ``signoff run``
+subset gave:
+
+.. code-block:: text
+
+   PASS  grid, structure, placement, macros, size, parasitics, slack, corners, constrained, exceptions, sdc, routing
+   FAIL  electrical   fail slew/func/SS: 3 pins over; worst scan_lockup_3_10/D 0.3307 ns (at most 0.32), _15544_/A 0.3278 ns
+   FAIL  clocks       fail slew/func/TT: 93.944 ps (at most 60), u_lane0/merge_row[7]$_DFF_P_/CLK; 68 of 1105 pins over
+   figures: setup_slack_ns=0.025159 hold_slack_ns=0.008056 cell_area_um2=1753.2 wire_length_um=1.7974e+05
+
+============================ ============== ==============
+Check                        Run r5         Run r6
+============================ ============== ==============
+Setup slack                  +19.7 ps       +25.2 ps
+Hold slack                   +9.7 ps        +8.1 ps
+Cut-off supply pins          77             0
+Pins over the slew limit     15 (369.6 ps)  3 (330.7 ps)
+Unbuffered scan outputs      2              0
+Clock pins over 60 ps at TT  14 (70.4 ps)   68 (93.9 ps)
+============================ ============== ==============
+
+The smaller leaf clusters made clock slew worse, so cluster size was not the
+cause; the leaf drivers and their wire lengths must be read next. DRC, LVS,
+power and IR drop were not run.

@@ -19,17 +19,17 @@ sequencer in the middle column, the top's own cells in the 11.664 um and
 ## Targets and results
 
 Status: **not signed off.** Every level is placed on its designed floorplan
-and the partitions have clock trees. The bank has been routed once (run r5,
-commit 08ec7e8): sign-off met setup and hold in both modes at both corners
-and found no routing marker, but failed its power-grid, slew, port-buffer
-and clock-slew checks, which the flow now addresses and a new run must
-confirm. The sequencer's first detailed route did not converge. No level has
-a GDS or a whole `signoff` run yet.
+and the partitions have clock trees. The bank is routed to a GDS (run r6,
+commit 770ecff): a sign-off subset met setup (+25.2 ps) and hold (+8.1 ps) in
+both modes at both corners, with a clean grid and no routing marker, but 3
+pins exceed the slew limit and 68 clock pins exceed 60 ps of slew at TT. The
+sequencer's first detailed route did not converge. No level has had a whole
+`signoff` run yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.111 ns (900 MHz) at SS | routed bank, sign-off with extracted parasitics: +19.7 ps (run r5); placed: sequencer +22.3 ps, top -29.5 ps (a static test-mode path); sequencer after the tree +8.0 ps | runs r5 and p3 |
-| Hold | 8 ps uncertainty, met at FF | routed bank, sign-off: +9.7 ps (run r5); sequencer after the tree +13.6 ps | runs r5 and p3 |
+| Core clock | 1.111 ns (900 MHz) at SS | routed bank, sign-off with extracted parasitics: +25.2 ps (run r6); placed: sequencer +22.3 ps, top -29.5 ps (a static test-mode path); sequencer after the tree +8.0 ps | runs r6 and p3 |
+| Hold | 8 ps uncertainty, met at FF | routed bank, sign-off: +8.1 ps (run r6); sequencer after the tree +13.6 ps | runs r6 and p3 |
 | AXI4-Lite clock | 2.222 ns, divided from core | constrained; no routed timing yet | `constraints/axi_clk.sdc` |
 | Port budgets | streams 500 ps, AXI4-Lite 1,000 ps | constrained; `signoff run --early` passes the SDC checks | CI |
 | Utilization | 56% in both partitions | bank 56.1%, sequencer 55.9% after the tree | run p3, floorplan check |
@@ -62,9 +62,9 @@ Closed:
 
 Open:
 
-- A clean route of both partitions, GDS, partition views from routed
-  layouts, and the top's clock tree and route. The bank's rerun with the
-  fixes of run r5 and a sequencer route with pin padding are the next runs.
+- The bank's clock slew at TT and three slew pins; its DRC, LVS, power and
+  IR drop. A sequencer route with pin padding. Partition views from routed
+  layouts, and the top's clock tree, route and GDS.
 - The pending list (`signoff/pending`) names each known miss with its
   figure.
 - `signoff run` on every level in both modes, and the flat timing script.

@@ -12,8 +12,8 @@ ci: ci-bench ci-early-seq ci-early-bank ci-early-top ci-floorplan
 
 # Check the lock, the design description, the bench and its mutants
 ci-bench:
-	@echo "ci: lock, design, bench and mutants of mme_top"
-	signoff run signoff/mme_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/top
+	@echo "ci: lock, design, bench, coverage and mutants of mme_top"
+	signoff run signoff/mme_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top
 	@echo "ci: four-state check of the control outputs"
 	bash scripts/xcheck.sh
 

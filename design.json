@@ -42,7 +42,10 @@
       "+test=axi",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=dependent",
+      "+test=programs",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/plan.rst",

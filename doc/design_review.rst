@@ -171,3 +171,96 @@ The review found the two-entry write record sound: it worked the forward,
 supersede, same-sub-bank and age-2 cases and found that keeping only the
 writes of age 1 never changes an outcome, as the pipeline model also shows.
 
+
+Second review of the plan
+-------------------------
+
+A second review worked five more cases through the plan and the interface,
+without running anything. Each case became a test or a check, which was run on
+the RTL before and after its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A program of three operations ends in a read, and the first operand
+       of the next pass is computed from that read, like a memory output
+       that feeds user logic. A beat always carried two operands, so
+       operand 2 could only travel with operand 3, which the cluster cannot
+       form before operation 2 has returned its data. Operation 2 waits for
+       its operand, and the engine and the cluster deadlock.
+     - high
+     - ``op_valid[1:0]`` marks each half of the beat, and a beat of one
+       operand adds one operand. ``op_ready`` counts the operands taken in
+       the previous cycle: count(c) + n(c-1) + 2*op_ready(c) + 2 <=
+       OPQ_DEPTH.
+     - ``test=dependent`` (40 dependent passes; a pass whose last read is not
+       back within 200 cycles fails as a deadlock); beats of one operand at
+       random in ``test=backpressure`` and ``test=random``. The earlier RTL,
+       which takes every beat as two operands, failed at the first beat of
+       one operand.
+   * - S2
+     - The testbench's AXI master took its edges from the same toggle that
+       drove ``axi_phase``, with no rule between the phase and the edge, so
+       an engine whose ``axi_clk`` ran one core cycle off would have passed.
+     - medium
+     - The interface fixes the edge: a phase high in cycle n gives the edge
+       at the end of cycle n+1, and a master one cycle early is not
+       supported. The master derives its edges from ``axi_phase`` by that
+       rule, and the bench fails when an AXI output changes at any other core
+       edge. Sign-off does not let a bench reach inside the design, so the
+       engine's ``axi_clk`` is compared at its ports.
+     - Every run (200 to 3,300 AXI output changes each); seen to fail on a
+       copy of the RTL with the phase register inverted.
+   * - S3
+     - RUN is cleared after operations 0 to 3 of a program of eight have
+       issued, with operands 4 to 7 and operands of later passes accepted.
+       The plan said neither which operations the stop completes nor where
+       the queued operands go after a new program is loaded and started.
+     - medium
+     - The stop completes the pass that the fetch is in at its next wrap,
+       each operation with its own operand. A stop never empties the operand
+       queue, so the queued operands go to the first operations after the
+       start. No RTL change. Because the fetch runs ahead of issue, the stop
+       can come several passes after the pass that was issuing, so the
+       cluster must go on sending operands until BUSY falls. This part is
+       still open. A stop at the end of the issuing pass would need the
+       operations fetched beyond it discarded, which the RTL does not do.
+     - ``test=programs`` (RUN cleared after five operations, the program
+       stops after 40, and operation 0 of the new program takes operand 40
+       with 20 operands queued; every read is checked against the model).
+   * - S4
+     - A program whose last operation is a write (a read, then 20 writes).
+       The plan said that the compiler flags the last read, but not what bit
+       10 does in a write entry, or what a program without reads sends.
+     - low
+     - Bit 10 is copied to the slot of a read only and has no effect in a
+       write entry. A program without reads sends no read beats, so the
+       cluster must not wait for the flag.
+     - ``test=programs`` (every read flagged with 20 writes after it, also
+       with bit 10 on four writes; no read beat from a program of writes
+       only).
+   * - S5
+     - The engine is stopped, a 32-bit PROGRAM write is accepted at the last
+       AXI edge before the readys fall, and the core reset follows. The reset
+       could cut the load-port access short, and the plan did not say
+       whether it completes or is answered. The earlier RTL lost the
+       completion of an access that had executed in the reset, ran the
+       access again afterwards, and answered it 6 to 10 cycles late.
+     - high
+     - An access that executes at or before the edge at which the readys
+       fall completes and is answered OKAY at its normal time. The core
+       enters reset at the end of cycle n+12, after the latest answer at
+       edge n+11, and the slave takes that answer during the hold. An access
+       accepted and not executed executes at the first ``axi_clk`` edge after
+       the readys rise, and is answered from there.
+     - ``test=reset_access`` (reset swept over 12 cycles around a PROGRAM
+       write and a PROGRAM read; exact answer time for each case, read-back
+       after the reset, 300-cycle time-out on BVALID and RVALID). It failed
+       on the earlier RTL.

@@ -36,9 +36,14 @@ axi_phase      in    High in alternate core cycles. Registered, then used
 
 ``axi_clk`` is ``clk`` gated by the registered phase. If ``axi_phase`` is high
 in cycle n, the register holds it in cycle n+1, and ``axi_clk`` rises at the
-core edge that ends cycle n+1. The AXI master of the chip works on the same
-phase, so every AXI input is launched, and every AXI output is sampled, at an
-``axi_clk`` edge. Neither reset moves the phase.
+core edge that ends cycle n+1 (edge n+2). Neither reset moves the phase.
+
+The chip's AXI master must launch every AXI input, and sample every AXI
+output, at exactly these edges. Such an edge is the ``clk`` edge that follows
+the edge at which the phase register samples ``axi_phase`` high (edge n+2
+above). The edge that ends cycle n (edge n+1), where ``axi_phase`` is sampled,
+is not an ``axi_clk`` edge. A master that works there is one core cycle early
+and is not supported.
 
 AXI4-Lite (west edge, on ``axi_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,9 +76,11 @@ Processor-cluster streams and trace (south edge, on ``clk``)
 ================= ===== ===================================================
 Port              Dir   Function
 ================= ===== ===================================================
-op_valid          in    Operand beat valid
+op_valid[1:0]     in    Operands valid: [0] the lower operand, [1] the
+                        upper
 op_ready          out   Operand beat ready (registered)
-op_data[191:0]    in    Two operands; [95:0] is the older in port order
+op_data[191:0]    in    Two operands; [95:0] is the lower, older in port
+                        order
 rd_valid          out   Read beat valid (registered)
 rd_ready          in    Read beat ready
 rd_data[143:0]    out   Two read slots; [71:0] is the older
@@ -109,6 +116,7 @@ Bits      Field
 Each operation consumes exactly one operand, reads included. Operands are one
 continuous stream: the n-th operand since the core reset belongs to the n-th
 operation issued since that reset, across emulation cycles and across stops.
+Within a beat the lower operand comes before the upper one.
 
 Read slot (72 bits)
 ~~~~~~~~~~~~~~~~~~~
@@ -131,8 +139,8 @@ Bits      Field
 [0]       Kind: 0 read, 1 write
 [6:1]     User-memory id (descriptor index)
 [9:7]     Slice index
-[10]      End of cycle: set by the compiler on the last read of the
-          program; copied to that read's slot
+[10]      End of cycle. In a read entry it is copied to the read's slot.
+          In a write entry it is stored and ignored.
 [31:11]   Reserved, stored and ignored
 ========= =========================================================
 
@@ -174,17 +182,32 @@ Stream behaviour
 Operand stream
 ~~~~~~~~~~~~~~
 
-A beat carries two operands. ``op_ready`` is a register. It is high in cycle
-c+1 exactly when the engine is out of reset and not in the early reset window
-(see Resets) and::
+A beat carries one or two operands. ``op_valid[0]`` marks the lower operand
+(``op_data[95:0]``) valid and ``op_valid[1]`` the upper one
+(``op_data[191:96]``). The upper operand is valid only together with the lower,
+so ``op_valid`` is ``01`` or ``11`` for a beat. ``10`` is illegal, and the
+engine may ignore bit 1 then. A beat is taken at a rising edge of ``clk``
+when ``op_valid[0]`` and ``op_ready`` are both high, and it adds one operand
+(``01``) or two (``11``) to the queue. ``op_data[191:96]`` is ignored in a beat
+of one operand. A source that raises ``op_valid[0]`` holds ``op_valid[1]`` and
+``op_data`` stable until the beat is taken.
 
-   count(c) + 2*taken(c-1) + 2*op_ready(c) + 2 <= OPQ_DEPTH
+The cluster sends full beats in normal operation. A beat of one operand lets it
+send the last operand of an emulation cycle alone, when the next operand
+depends on read data that the engine has not yet returned.
+
+``op_ready`` is a register. It is high in cycle c+1 exactly when the engine is
+out of reset and not in the early reset window (see Resets) and::
+
+   count(c) + n(c-1) + 2*op_ready(c) + 2 <= OPQ_DEPTH
 
 where ``count(c)`` is the number of operands held in the operand queue at the
-start of cycle c and ``taken(c-1)`` is 1 when a beat was taken in cycle c-1. A
-beat taken in cycle c enters the queue at the end of cycle c+1. An operand
-leaves the queue at the end of the cycle in which its operation issues.
-``OPQ_DEPTH`` is 20.
+start of cycle c and ``n(c-1)`` is the number of operands taken in cycle c-1
+(0, 1 or 2). A beat taken in cycle c enters the queue at the end of cycle c+1,
+and ``count`` includes its operands from cycle c+2. An operand leaves the queue
+at the end of the cycle in which its operation issues. ``OPQ_DEPTH`` is 20.
+Full beats sustain two operations per clock. Beats of one operand sustain at
+most one.
 
 Read stream
 ~~~~~~~~~~~
@@ -195,6 +218,12 @@ Reads return in port order. Each beat holds one or two reads, the older in slot
 from cycle t+7 when ``rd_ready`` has been high. A beat carries two reads only
 when both reached the output stage in the same cycle; a beat is never held
 back to wait for a second read. Slot 1 of a one-read beat is all zeros.
+
+The end-of-cycle flag of a slot is bit 10 of its read's program entry. The
+compiler sets that bit on the last read of the program, so the flag marks the
+last read beat of each emulation cycle. Only a read carries the flag. A
+program without reads sends no read beats, and the cluster must not wait for
+the flag then.
 
 Trace
 ~~~~~
@@ -209,18 +238,18 @@ Registers
 All registers are 32 bits wide and reached over AXI4-Lite. Unused bits read as
 zero and ignore writes. Byte strobes apply to every writable register.
 
-============ ============== ====== ==========================================
-Address      Name           Access Function
-============ ============== ====== ==========================================
-0x0000       CTRL           RW     [0] RUN: 1 starts the engine; 0 stops it at
-                                   the end of the emulation cycle
-0x0004       STATUS         RO     [0] BUSY: the engine is fetching or holds
-                                   operations not yet issued
-0x0008       LENGTH         RW     [10:0] operations in the program, 1 to
-                                   1,024; reset value 1,024
-0x1000-1FFC  PROGRAM[0:1023] RW    Program entries
-0x2000-20FC  DESC[0:63]     RW     Descriptors, bits [27:0]
-============ ============== ====== ==========================================
+============ =============== ====== =========================================
+Address      Name            Access Function
+============ =============== ====== =========================================
+0x0000       CTRL            RW     [0] RUN: 1 starts the engine; 0 stops it
+                                    at the end of the emulation cycle
+0x0004       STATUS          RO     [0] BUSY: the engine is fetching or holds
+                                    operations not yet issued
+0x0008       LENGTH          RW     [10:0] operations in the program, 1 to
+                                    1,024; reset value 1,024
+0x1000-1FFC  PROGRAM[0:1023] RW     Program entries
+0x2000-20FC  DESC[0:63]      RW     Descriptors, bits [27:0]
+============ =============== ====== =========================================
 
 - The engine is *stopped* when RUN is 0 and BUSY is 0.
 - LENGTH, PROGRAM and DESC accept writes, and PROGRAM and DESC accept reads,
@@ -238,22 +267,68 @@ are high while no write is held, and ``arready`` while no read is held. A write
 executes once its address and data are both held; a read executes once its
 address is held. When both are pending, the write executes first.
 
-A write to CTRL or LENGTH takes effect at the ``axi_clk`` edge at which
-``bvalid`` rises. PROGRAM and DESC accesses go through the sequencer's load
-port and take several core cycles; their response follows completion.
+Execution is counted in ``axi_clk`` edges. An access executes at the first
+edge at which it was already held (address and data for a write) before the
+edge, no earlier access is waiting for its answer from the load port, and the
+AXI readys are not held low by a core reset. A held access therefore executes
+one AXI cycle after its last part is taken, when nothing blocks it.
+
+CTRL and STATUS accesses, LENGTH reads, and every access answered SLVERR or
+DECERR are answered at the edge at which they execute. A write to CTRL takes
+effect at that edge. PROGRAM and DESC accesses and legal LENGTH writes made
+while stopped go through the sequencer's load port, and are answered at the
+third ``axi_clk`` edge after they execute (six core cycles). The next access
+can execute at the edge after the answer.
 
 Start and stop
 ~~~~~~~~~~~~~~
 
-If ``bvalid`` rises at the ``axi_clk`` edge that begins core cycle b for a
-write that sets RUN, the sequencer fetches its first program group in cycle
-S = b+1. Without stalls, operation 0 issues in cycle S+4 and shows on
-``trc_issue`` in cycle S+5.
+The sequencer's fetch sees RUN one cycle after CTRL. If ``bvalid`` rises at
+the ``axi_clk`` edge that begins core cycle b for a write to CTRL, the fetch
+sees the new RUN from cycle b+1. The fetch looks at RUN at two points only:
 
-Clearing RUN stops the fetch at the next wrap of the program, so the emulation
-cycle in progress is completed. BUSY falls in the cycle after the last fetched
-operation issues. Setting RUN again starts at program entry 0. Because a stop
-always empties the queues, a start never finds stale operations.
+- At a program wrap. The wrap cycle W is the cycle in which the fetch reads
+  the group that holds program entry L-1, where L is LENGTH. If the fetch sees
+  RUN set in cycle W, it goes on with entry 0, in the same group when the group
+  has room, and the next pass follows without a gap. If it sees RUN clear in
+  cycle W, the group ends with entry L-1 and the fetch is idle from cycle W+1.
+- While it is idle. The fetch is idle after a core reset and after it stopped
+  at a wrap. In the first cycle S in which the fetch is idle and sees RUN set,
+  it starts again at program entry 0. This is a start. A start and a wrap
+  are the only ways in which the fetch goes back to entry 0.
+
+Clearing RUN therefore stops the fetch at the next wrap, so the emulation
+cycle in progress is completed. Every operation of that cycle issues with its
+own operand, and the fetch, decode and pre-issue queues are empty once BUSY
+falls. BUSY falls in the cycle after the last fetched operation issues.
+
+Setting RUN again before the fetch reaches the wrap cancels the stop. If a
+write clears RUN with ``bvalid`` rising in cycle b1, a later write sets it with
+``bvalid`` rising in cycle b2, and no wrap cycle W lies in cycles b1+1 to b2,
+the fetch sees RUN set at its next wrap. It goes on with the pass in progress
+and into the next pass, and every port behaves in every cycle as if RUN had
+not been cleared. Only a read of CTRL shows RUN as written. BUSY stays 1, so
+the engine is not stopped at any time, and LENGTH, PROGRAM and DESC accesses in
+between answer SLVERR.
+
+Setting RUN after the fetch stopped at a wrap is a start, also while BUSY is
+still 1 because operations of the stopped pass are waiting to issue. A start
+discards nothing. The operations that were fetched and have not issued stay in
+the fetch, decode and pre-issue queues and issue first, in port order, each
+with its own operand. The operations of the new pass follow them. From cycle S
+the fetch reads under its normal rule (*Design-memory engine specification*,
+section Fetch), so its first group is read in cycle S unless the fetch queue
+has no room then.
+
+A start from a stopped engine finds the queues empty. If ``bvalid`` rises at
+the edge that begins cycle b for the write that sets RUN, S = b+1, the first
+program group is read in cycle S, and without stalls operation 0 issues in
+cycle S+4 and shows on ``trc_issue`` in cycle S+5.
+
+The operand queue is not emptied by a stop. Operands that were accepted and
+belong to later emulation cycles stay in the queue through the stop and the
+next start, and go to the first operations of the next pass in stream order. A
+start never discards an operand, and ``op_ready`` follows its rule throughout.
 
 Resets
 ------
@@ -269,26 +344,66 @@ rst_n (core)      Clears the sequencer, the bank partitions, CTRL (RUN = 0)
                   are lost. Program and descriptor memories keep their
                   contents. ``rd_valid`` is low. The AXI readys are low,
                   because every register target is in the core domain. An AXI
-                  transaction that was accepted and not answered is answered
-                  after the reset ends.
+                  access that executed before the readys fell completes and is
+                  answered normally. One that was accepted and has not
+                  executed is executed and answered after the reset ends.
 axi_rst_n (AXI)   Clears the AXI slave. Accepted transactions that were not
                   answered are dropped. The streams and the sequencer keep
                   running, and a load-port access in progress completes.
 ================= ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The readys
-fall early:
+fall early, and the core logic enters reset late enough for every load-port
+access that has executed to complete.
 
-- ``op_ready`` and the AXI readys are low from two core cycles (one AXI cycle)
-  before the core logic enters reset until the core logic has left it.
-- The AXI readys are low from one AXI cycle before the AXI slave enters reset
-  until it has left it.
+Core reset
+~~~~~~~~~~
 
-Outputs in reset: ``op_ready``, ``rd_valid``, ``trc_issue``, ``s_axi_bvalid``,
-``s_axi_rvalid`` and the AXI readys are 0. An AXI reset also sets
-``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to 0, and each keeps that
-value until the next response on its channel. ``scan_out`` follows the chains
-only in shift mode.
+The core reset is timed from the ``clk`` edges at which ``rst_n`` is sampled.
+If ``rst_n`` is sampled low at the edge that ends cycle n, and sampled high
+again at the edge that ends cycle m:
+
+============================================ ================================
+Event                                        Cycle or edge
+============================================ ================================
+``op_ready`` is 0                            From cycle n+5
+AXI readys are 0                             From the first ``axi_clk`` edge
+                                             after cycle n+3 begins (edge
+                                             n+4 or n+5)
+Last AXI access that executes                At that same edge
+Its answer, for a load-port access           At the latest at edge n+11 (the
+                                             end of cycle n+10)
+Core registers take their reset value        At the edges that end cycles
+                                             n+12 to m+11
+First normal edge                            The edge that ends cycle m+12
+AXI readys can be 1                          From the first ``axi_clk`` edge
+                                             after cycle m+12 begins
+``op_ready`` can be 1                        From cycle m+14
+============================================ ================================
+
+Between cycle n+5 and the first reset edge the sequencer goes on working. It
+issues operations with the operands that it holds, and read beats can still be
+taken from the read stream. What has not left the engine by the first reset
+edge is lost. ``rd_valid`` and ``trc_issue`` are 0 from cycle n+13 until the
+first normal edge. ``rst_n`` must be low for at least two cycles.
+
+An AXI access that executes at or before the edge at which the AXI readys fall
+completes in the core before the first reset edge, and is answered OKAY, with
+its read data for a read, at its normal time (see Access timing). An access
+that was accepted and has not executed by that edge waits. It executes at the
+first ``axi_clk`` edge after the readys rise again, and is answered from there
+at its normal time. A response that was raised before or during the core reset
+stays valid until the master takes it.
+
+AXI reset
+~~~~~~~~~
+
+The AXI readys are low from one AXI cycle before the AXI slave enters reset
+until it has left it. ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 in an AXI
+reset. It also sets ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to 0,
+and each keeps that value until the next response on its channel.
+
+``scan_out`` follows the chains only in shift mode.
 
 Where requests meet
 -------------------
@@ -315,7 +430,21 @@ AXI write and read pending        The write executes first.
 together
 AXI access to PROGRAM, DESC or    SLVERR; nothing changes.
 LENGTH while not stopped
-Core reset during an AXI access   The access is answered after the reset ends.
+Core reset after an AXI access    The access completes and is answered
+executed                          normally, before the core logic enters
+                                  reset.
+Core reset after an AXI access    The access executes and is answered after
+was accepted and before it        the reset ends.
+executed
+Stop and start with operands of   The operands stay queued and go to the
+a later pass accepted             first operations after the start.
+RUN cleared and set again before  The stop is cancelled. The fetch goes on
+the fetch reaches the wrap        with the pass in progress and the next.
+RUN set after the fetch stopped   A start at entry 0. The operations already
+at the wrap, while BUSY is 1      fetched issue first, in order.
+Beat of one operand               It adds one operand. The next beat's
+                                  lower operand follows it in port order.
+Write entry with bit 10 set       No effect. No slot carries the flag.
 ================================= ============================================
 
 Partition ports

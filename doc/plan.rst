@@ -91,6 +91,24 @@ A group read in cycle c enters the fetch queue (12 entries) at the end of
 cycle c+1. Every group holds at least three entries, so fetch stays ahead of
 issue for every program length, and the wrap costs no cycle.
 
+RUN as the fetch sees it in cycle c is CTRL.RUN of cycle c-1, taken by the
+sequencer's pin register. The fetch looks at RUN in two places only: in the
+cycle in which it reads the group that reaches entry L-1 (above), and while it
+is idle. The fetch is idle after a core reset and from the cycle after it
+stopped at entry L-1. In a cycle in which it is idle and sees RUN set, it
+becomes active with P = 0 (a start) and reads under the rule above from that
+cycle on. The start follows from the fetch's own idle state and not from a
+rising RUN, so clearing RUN and setting it again before the group that holds
+entry L-1 is read changes nothing, and the fetch wraps as if RUN had stayed
+set.
+
+A start clears nothing. The fetch queue, the decoder and the pre-issue queue
+are not flushed, so the operations of a stopped pass that have not issued yet
+issue first, and the group of entry 0 joins the fetch queue behind them. A
+flush would leave their operands in the operand queue to be joined with the
+wrong operations. When the engine starts from a stopped state the queues are
+already empty.
+
 Decode
 ~~~~~~
 
@@ -114,8 +132,12 @@ Operand queue
 ~~~~~~~~~~~~~
 
 The operand queue holds OPQ_DEPTH operands of 96 bits. A beat taken at the
-port in cycle c enters the queue at the end of cycle c+1 as two operands. The
-decoder reads an operand's offset when it takes the operation. The write data
+port in cycle c enters the queue at the end of cycle c+1 as one or two
+operands. The lower operand is written at the write pointer and the upper one,
+when valid, at the next entry, and the pointer moves by the number written. A
+beat of one operand leaves the next beat's lower operand at an odd entry, so
+no entry is tied to one half of the beat. The decoder reads an operand's
+offset when it takes the operation. The write data
 is read at issue, and the operand leaves the queue at the end of its issue
 cycle. ``op_ready`` follows the rule in the interface document.
 
@@ -124,7 +146,10 @@ lowers the count in cycle c+1, ``op_ready`` rises in c+2, the next beat is
 taken in c+2, enters the queue at the end of c+3, is decoded in c+4 and can
 issue in c+6. At two operations per cycle the loop holds 12 operands: six in
 the queue between becoming readable and issue, and three beats that the ready
-rule counts (taken in the previous cycle, taken now, and allowed next).
+rule counts (taken in the previous cycle, taken now, and allowed next). The
+rule counts the beat taken in the previous cycle by its operands, and reserves
+two operands for each beat still to come, so beats of one operand never
+overfill the queue. They carry at most one operation per cycle.
 OPQ_DEPTH must be at least 12 for the peak rate. The depth is the engine's
 sizing parameter, accepted from 8 to 20. The first synthesis counted about
 half the planned cells (see Size), so the engine uses 20, the depth nearest
@@ -290,13 +315,50 @@ resets, and data registers (queue entries, the head register, the write
 buffer) have none, so every register is a scan flop without an asynchronous
 pin.
 
-Core reset: if ``rst_n`` is sampled low at the edge that ends cycle n,
-``op_ready`` is 0 from cycle n+5 and the AXI readys are 0 from the first
-``axi_clk`` edge after cycle n+3 begins. The core registers take their reset
-value at the edges from the end of cycle n+7. If ``rst_n`` is then sampled
-high at the edge that ends cycle m, the edge at the end of cycle m+7 is the
-first normal one, and ``op_ready`` can be 1 from cycle m+9. ``rst_n`` must be
-low for at least two cycles.
+Core reset: ``rst_n`` passes the two-flop synchronizer, a delay chain of nine
+stages in ``mme_reset``, and then the pin register of each partition, or a
+matching register for the top's own logic. The hold signal that drops the
+readys is set from the synchronizer's output and cleared only when every stage
+of the chain has released.
+
+If ``rst_n`` is sampled low at the edge that ends cycle n, the synchronizer's
+output is low from cycle n+2 and hold is high from cycle n+3. The sequencer
+registers hold at its pin, so ``op_ready`` is 0 from cycle n+5. The AXI slave
+samples hold on ``axi_clk``, so the AXI readys are 0 from the first
+``axi_clk`` edge after cycle n+3 begins (edge n+4 or n+5). The last stage of
+the chain is low from cycle n+11, and the core registers take their reset
+value at the edges from the end of cycle n+12.
+
+If ``rst_n`` is then sampled high at the edge that ends cycle m, the last
+stage is high from cycle m+11, the edge at the end of cycle m+12 is the first
+normal one, and hold is low from cycle m+12. The AXI readys can be 1 from the
+first ``axi_clk`` edge after cycle m+12 begins, and ``op_ready`` from cycle
+m+14. ``rst_n`` must be low for at least two cycles.
+
+The chain is as long as the slowest load-port access that can still execute.
+An access can execute up to the edge at which the AXI readys fall, edge n+5 at
+the latest. Counted in core edges from its execution edge X, a PROGRAM or DESC
+access runs as follows:
+
+========= =========================================================
+Edge      Step
+========= =========================================================
+X         The slave executes the access and raises its load request
+X+1       ``mme_control`` raises ``ld_req``
+X+2       The sequencer's pin register takes ``ld_req``
+X+3       The SRAM word is read
+X+4       The merged word is written, and ``ld_ack`` rises
+X+5       ``mme_control`` records the completion and the read data
+X+6       The slave answers, at its third ``axi_clk`` edge
+========= =========================================================
+
+A LENGTH write raises ``ld_ack`` at X+3 and is answered at the same edge X+6,
+because its completion, recorded at edge X+4, is seen by the slave only at its
+next edge. The answer that comes latest is therefore at edge n+11, and
+``mme_control`` must keep the completion through cycle n+10. The first reset
+edge at the end of cycle n+12 leaves two cycles of margin. The slave takes the
+answer even while it sees hold, since the completion would otherwise be
+cleared by the reset of ``mme_control`` before hold falls.
 
 AXI reset: ``axi_rst_n`` is synchronized on ``axi_clk``. The AXI readys fall
 one ``axi_clk`` cycle before the slave's registers take their reset, and rise

@@ -45,9 +45,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair
-# Slew and capacitance are repaired to 80% and 90% of their limits, because
-# routing adds to both: a routed bank had 15 pins over the 320 ps slew limit.
-export SLEW_MARGIN = 20
+# Slew and capacitance are repaired to 70% and 90% of their limits, because
+# routing adds to both. A routed bank still had a 62 um scan hop at 331 ps
+# against the 320 ps limit after repair to 80%.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl

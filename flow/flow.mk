@@ -8,8 +8,13 @@ FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_CORES = 4
 ABSTRACT_SOURCE ?= 6_final
 
-# Read every RTL file except the behavioural SRAM models
+# Read each level's own RTL files
+# The behavioural SRAM models stay out. A partition reads only its own
+# modules, so that a change elsewhere does not rebuild it.
 FLOW_RTL = $(filter-out $(FLOW_RTL_DIR)/sram/%,$(wildcard $(FLOW_RTL_DIR)/*.sv $(FLOW_RTL_DIR)/*/*.sv))
+FLOW_RTL_mme_bank = $(addprefix $(FLOW_RTL_DIR)/,mme_bank.sv mme_bank_lane.sv mme_sram_256x64.sv)
+FLOW_RTL_mme_seq = $(wildcard $(FLOW_RTL_DIR)/mme_seq*.sv) $(addprefix $(FLOW_RTL_DIR)/,mme_sram_256x64.sv mme_sram_64x28.sv)
+FLOW_RTL_mme_top = $(FLOW_RTL)
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
 # given on the command line.
@@ -26,7 +31,7 @@ flow_args = -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) \
   FLOW_BUILD=$(FLOW_BUILD) \
-  VERILOG_FILES="$(FLOW_RTL)" \
+  VERILOG_FILES="$(FLOW_RTL_$(1))" \
   SDC_FILE=$(call flow_work,$(1))/constraints.sdc \
   CONSTRAINTS_FILE=$(FLOW_SDC_DIR)/$(1).sdc \
   ABC_CLOCK_PERIOD_IN_PS=$(FLOW_PERIOD_PS) \

@@ -21,7 +21,6 @@ module mme_ref;
 
   // Run control
   bit run_seq;
-  bit run_seq_last;
   bit fetch_active;
   int fetch_pointer;
   int fetched_total;
@@ -45,7 +44,7 @@ module mme_ref;
   int opq_count;
   int opq_entered;
   int opq_decoded;
-  bit taken_last;
+  int taken_last;
   bit op_ready;
 
   // Address stage
@@ -128,7 +127,6 @@ module mme_ref;
   // Clear the state that a core reset clears
   task automatic clear_core();
     run_seq = 0;
-    run_seq_last = 0;
     fetch_active = 0;
     fetch_pointer = 0;
     fetched_total = 0;
@@ -300,8 +298,9 @@ module mme_ref;
   // Advance one core cycle
   //
   // Inputs are the values of cycle `cycle`; outputs afterwards are those
-  // of the next cycle.
-  task automatic step(input bit beat_taken, input logic [191:0] beat, input bit rd_ready,
+  // of the next cycle. beat_operands is the number of operands taken at the
+  // closing edge (0, 1 or 2).
+  task automatic step(input int beat_operands, input logic [191:0] beat, input bit rd_ready,
                       input bit run_top, input bit hold, input bit reset_edge);
     bit start;
     bit issue [0:1];
@@ -449,11 +448,11 @@ module mme_ref;
       k = 0;
     end
 
-    // Fetch
-    start = run_seq && !run_seq_last;
+    // Fetch, which starts at entry 0 only from idle, and keeps what is queued
+    start = run_seq && !fetch_active;
     if (start) begin
       if (fq_count != 0 || flight_count != 0 || decode_count != 0 || pq_count != 0) begin
-        $display("MODEL NOTE cycle %0d: start with operations in flight", cycle);
+        $display("model: cycle %0d, start with operations of the stopped pass still queued", cycle);
       end
       fetch_active = 1;
       fetch_pointer = 0;
@@ -495,16 +494,18 @@ module mme_ref;
     end
 
     // Operand ready for the next cycle
-    ready_terms = $sformatf("count %0d + 2*taken %0d + 2*ready %0d + 2, hold %0d", opq_count, taken_last, op_ready,
+    ready_terms = $sformatf("count %0d + taken %0d + 2*ready %0d + 2, hold %0d", opq_count, taken_last, op_ready,
                             hold);
-    next_ready = !hold
-              && (opq_count + 2 * (taken_last ? 1 : 0) + 2 * (op_ready ? 1 : 0) + 2 <= OPQ_DEPTH);
+    next_ready = !hold && (opq_count + taken_last + 2 * (op_ready ? 1 : 0) + 2 <= OPQ_DEPTH);
 
-    // Store the taken beat
-    if (beat_taken) begin
+    // Store the operands of the taken beat, the lower first
+    if (beat_operands >= 1) begin
       operand[operands_taken % 256] = beat[95:0];
-      operand[(operands_taken + 1) % 256] = beat[191:96];
-      operands_taken += 2;
+      operands_taken++;
+    end
+    if (beat_operands == 2) begin
+      operand[operands_taken % 256] = beat[191:96];
+      operands_taken++;
     end
 
     // Update the read-return queue and output buffer
@@ -532,10 +533,10 @@ module mme_ref;
     end
 
     // Update the operand queue
-    opq_count = opq_count + 2 * (taken_last ? 1 : 0) - issued;
-    opq_entered += 2 * (taken_last ? 1 : 0);
+    opq_count = opq_count + taken_last - issued;
+    opq_entered += taken_last;
     opq_decoded += k;
-    taken_last = beat_taken;
+    taken_last = beat_operands;
     op_ready = next_ready;
     if (opq_count > OPQ_DEPTH || opq_count < 0) begin
       $display("MODEL ERROR cycle %0d: operand queue count %0d", cycle, opq_count);
@@ -618,7 +619,6 @@ module mme_ref;
 
     // Registers of the next cycle
     trace = (issued == 2) ? 2'b11 : (issued == 1) ? 2'b01 : 2'b00;
-    run_seq_last = run_seq;
     run_seq = run_top;
     busy = fetch_active || flight_count != 0 || fq_count != 0 || decode_count != 0 || pq_count != 0;
 

@@ -169,7 +169,9 @@ module mme_axi_slave (
   assign read_pending = read_address_held && !read_executed;
   assign execute_write = execute_enable && write_pending && (!write_load || load_idle);
   assign execute_read = execute_enable && !write_pending && read_pending && (!read_load || load_idle);
-  assign load_answer = load_busy && load_done && !core_held;
+
+  // Take a load completion even during the core hold, because the core reset would clear it
+  assign load_answer = load_busy && load_done;
 
   // Write CTRL at the edge at which the response rises
   assign ctrl_write = execute_write && write_ctrl && write_strobe[0];

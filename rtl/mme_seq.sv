@@ -15,7 +15,7 @@ module mme_seq #(
   input  logic [3:0]   ld_wstrb,
   output logic         ld_ack,
   output logic [31:0]  ld_rdata,
-  input  logic         op_valid,
+  input  logic [1:0]   op_valid,
   output logic         op_ready,
   // Only offset bits 12:0 reach the 13-bit word address
   /* verilator lint_off UNUSEDSIGNAL */
@@ -84,7 +84,7 @@ module mme_seq #(
   logic [9:0]       ld_index_q;
   logic [31:0]      ld_wdata_q;
   logic [3:0]       ld_wstrb_q;
-  logic             op_valid_q;
+  logic [1:0]       op_valid_q;
   logic [1:0][12:0] op_offset_q;
   logic [1:0][63:0] op_wdata_q;
   logic [1:0][63:0] ret_west_q;

@@ -25,7 +25,6 @@ module mme_seq_fetch (
   // Group sources: 0-3 the two words in entry order, 4-6 head entries 0-2
   localparam int SOURCES = 7;
 
-  logic                        run_last_q;
   logic                        fetch_on_q;
   logic [9:0]                  pointer_q;
   logic [10:0]                 remain_q;
@@ -68,8 +67,9 @@ module mme_seq_fetch (
     queue_add = sum[3:0];
   endfunction
 
-  // Start at entry 0 when RUN rises, even in the middle of a pass
-  assign start = run & ~run_last_q;
+  // Start at entry 0 only from idle, so that RUN set again before the wrap
+  // continues the pass in progress instead of cutting it short
+  assign start = run & ~fetch_on_q;
   assign active = fetch_on_q | start;
   assign pointer = start ? 10'd0 : pointer_q;
   assign remain = start ? length : remain_q;
@@ -131,12 +131,10 @@ module mme_seq_fetch (
   // Fetch state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_last_q <= 1'b0;
       fetch_on_q <= 1'b0;
       pointer_q <= '0;
       group_size_q <= '0;
     end else begin
-      run_last_q <= run;
       group_size_q <= fetch_read ? group_size : 3'd0;
       fetch_on_q <= active & ~(fetch_read & stop);
       if (!fetch_read) begin

@@ -5,7 +5,7 @@ module mme_seq_opq #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             hold,
-  input  logic             beat_valid,
+  input  logic [1:0]       beat_valid,
   input  logic [1:0][12:0] beat_offset,
   input  logic [1:0][63:0] beat_data,
   input  logic [1:0]       take_count,
@@ -22,6 +22,7 @@ module mme_seq_opq #(
   logic [63:0]              data_q [OPQ_DEPTH];
   logic                     ready_last_q;
   logic [POINTER_WIDTH-1:0] write_pointer_q;
+  logic [POINTER_WIDTH-1:0] write_next_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [POINTER_WIDTH-1:0] read_next_q;
   logic [POINTER_WIDTH-1:0] issue_pointer_q;
@@ -29,6 +30,7 @@ module mme_seq_opq #(
   logic [4:0]               count_q;
 
   logic       accept;
+  logic [1:0] accept_count;
   logic [5:0] credit;
 
   // Add to an operand queue pointer
@@ -41,11 +43,12 @@ module mme_seq_opq #(
     queue_add = sum[POINTER_WIDTH-1:0];
   endfunction
 
-  // Beat taken in the previous cycle
-  assign accept = beat_valid & ready_last_q;
+  // Beat taken in the previous cycle, with one or two operands
+  assign accept = beat_valid[0] & ready_last_q;
+  assign accept_count = {accept & beat_valid[1], accept & ~beat_valid[1]};
 
   // Ready credit: held operands, the beat in the pin register, the beat allowed now and the next one
-  assign credit = {1'b0, count_q} + {4'b0000, accept, 1'b0} + {4'b0000, op_ready, 1'b0} + 6'd2;
+  assign credit = {1'b0, count_q} + {4'b0000, accept_count} + {4'b0000, op_ready, 1'b0} + 6'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,38 +60,25 @@ module mme_seq_opq #(
     end
   end
 
-  // Write both operands of an accepted beat
-  generate
-    if (OPQ_DEPTH % 2 == 0) begin : g_even
-      // Pairs stay aligned, so the older operand always lands in an even entry
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < OPQ_DEPTH; i++) begin
-          if (accept && (write_pointer_q == POINTER_WIDTH'(i - i % 2))) begin
-            offset_q[i] <= beat_offset[i % 2];
-            data_q[i] <= beat_data[i % 2];
-          end
-        end
+  // Write the lower operand at the write pointer and the upper one at the next entry
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPQ_DEPTH; i++) begin
+      if (accept && (write_pointer_q == POINTER_WIDTH'(i))) begin
+        offset_q[i] <= beat_offset[0];
+        data_q[i] <= beat_data[0];
       end
-    end else begin : g_odd
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < OPQ_DEPTH; i++) begin
-          if (accept && (write_pointer_q == POINTER_WIDTH'(i))) begin
-            offset_q[i] <= beat_offset[0];
-            data_q[i] <= beat_data[0];
-          end
-          if (accept && (queue_add(write_pointer_q, 2'd1) == POINTER_WIDTH'(i))) begin
-            offset_q[i] <= beat_offset[1];
-            data_q[i] <= beat_data[1];
-          end
-        end
+      if (accept && beat_valid[1] && (write_next_q == POINTER_WIDTH'(i))) begin
+        offset_q[i] <= beat_offset[1];
+        data_q[i] <= beat_data[1];
       end
     end
-  endgenerate
+  end
 
   // Pointers and counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
+      write_next_q <= POINTER_WIDTH'(1);
       read_pointer_q <= '0;
       read_next_q <= POINTER_WIDTH'(1);
       issue_pointer_q <= '0;
@@ -96,15 +86,14 @@ module mme_seq_opq #(
       count_q <= '0;
       operand_unread <= '0;
     end else begin
-      if (accept) begin
-        write_pointer_q <= queue_add(write_pointer_q, 2'd2);
-      end
+      write_pointer_q <= queue_add(write_pointer_q, accept_count);
+      write_next_q <= queue_add(write_next_q, accept_count);
       read_pointer_q <= queue_add(read_pointer_q, take_count);
       read_next_q <= queue_add(read_next_q, take_count);
       issue_pointer_q <= queue_add(issue_pointer_q, issue_count);
       issue_next_q <= queue_add(issue_next_q, issue_count);
-      count_q <= count_q + {3'b000, accept, 1'b0} - {3'b000, issue_count};
-      operand_unread <= operand_unread + {3'b000, accept, 1'b0} - {3'b000, take_count};
+      count_q <= count_q + {3'b000, accept_count} - {3'b000, issue_count};
+      operand_unread <= operand_unread + {3'b000, accept_count} - {3'b000, take_count};
     end
   end
 

@@ -27,7 +27,7 @@ module mme_top (
   output logic [1:0]   s_axi_rresp,
 
   // Processor-cluster streams and trace
-  input  logic         op_valid,
+  input  logic [1:0]   op_valid,
   output logic         op_ready,
   input  logic [191:0] op_data,
   output logic         rd_valid,

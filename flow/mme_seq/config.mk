@@ -20,3 +20,9 @@ export SPARE_ANCHORS = u_issue/* u_rdq/*
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# Spread pins for access on M2 and M3
+# The first detailed route stopped at 1,011 markers, mostly spacing and
+# end-of-line rules on M2 and M3 next to cell pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1

@@ -32,9 +32,18 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export SCAN_CHAINS = 2
+# Longest chain of each partition, from its own stitching
+export SCAN_BLOCK_CHAIN_LENGTHS = mme_bank 273 mme_seq 1150
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+
+# Clock tree
+# The partitions' registers see the clock about 360 ps (slow corner) after
+# their clock pins, the bank's mean arrival in its routed run. The top's own
+# registers are delayed to match.
+export CLOCK_PORT_NET = clk
+export PARTITION_CLOCK_LATENCY = 360
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -112,27 +112,50 @@ for { set chain 0 } { $chain < $own_chains } { incr chain } {
 puts "Scan: $total registers in [llength $branches] clock branches, $own_chains own chains"
 
 # Add the chains of hardened blocks
+# Their lengths come from the partitions' own stitching, as the settings give
+# them, because a block's abstract does not show its registers.
+set block_lengths [expr { [info exists ::env(SCAN_BLOCK_CHAIN_LENGTHS)] ? $::env(SCAN_BLOCK_CHAIN_LENGTHS) : {} }]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] != "BLOCK" } {
+  if { [[$inst getMaster] getType] != "BLOCK" || [$inst findITerm "scan_in\[0\]"] == "NULL" } {
     continue
   }
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $block_lengths $master] } {
+    error "Scan: no chain length given for block $master"
+  }
   for { set index 0 } { [$inst findITerm "scan_in\[$index\]"] != "NULL" } { incr index } {
-    lappend segments [list block [list $inst $index]]
+    lappend segments [list block [list $inst $index] [dict get $block_lengths $master]]
   }
 }
 
-# Deal the segments out over the scan ports
+# Deal the segments out over the scan ports, longest first
+# Each segment goes to the chain that is shortest so far.
 set port_chains 0
 while { [$block findBTerm "scan_in\[$port_chains\]"] != "NULL" } {
   incr port_chains
 }
-set chain_segments [lrepeat $port_chains [list]]
-set index 0
+set sized [list]
 foreach segment $segments {
-  set chain [expr { $index % $port_chains }]
-  lset chain_segments $chain [concat [lindex $chain_segments $chain] [list $segment]]
-  incr index
+  lassign $segment kind content length
+  if { $kind == "registers" } {
+    set length [llength $content]
+  }
+  lappend sized [list $length [lrange $segment 0 1]]
 }
+set chain_segments [lrepeat $port_chains [list]]
+set chain_lengths [lrepeat $port_chains 0]
+foreach item [lsort -integer -decreasing -index 0 $sized] {
+  lassign $item length segment
+  set chain 0
+  for { set index 1 } { $index < $port_chains } { incr index } {
+    if { [lindex $chain_lengths $index] < [lindex $chain_lengths $chain] } {
+      set chain $index
+    }
+  }
+  lset chain_segments $chain [concat [lindex $chain_segments $chain] [list $segment]]
+  lset chain_lengths $chain [expr { [lindex $chain_lengths $chain] + $length }]
+}
+puts "Scan: planned chain lengths $chain_lengths"
 
 # Stitch each chain from its input port to its output port
 # SDFH has only QN, so every register inverts the shifted data. A DLLx1

@@ -339,6 +339,60 @@ def build_counterexamples():
     return program, expect
 
 
+# Dependent cluster: the write of each pass takes the last read of the pass
+# before plus one, so the bench sends the third operand of a pass alone.
+def build_dependent():
+    counter = word(3, 40)
+    other = word(12, 41)
+    program = [directed_entry(WRITE, FULL_MEMORY, counter), directed_entry(READ, FULL_MEMORY, other),
+               directed_entry(READ, FULL_MEMORY, counter)]
+    mark_last_read(program, len(program))
+    return program
+
+
+# Stop and start: the first program writes and reads back four words, and
+# the second reads the words of the first program's last pass by distance.
+def build_stop_first(rng):
+    program = []
+    for memory in (0, 9, 0, 8):
+        program.append(entry(WRITE, 0, rng, slice_index=0, mode=0))
+        program.append(entry(READ, memory, rng, slice_index=0, mode=1, distance=1))
+    mark_last_read(program, len(program))
+    return program
+
+
+def build_stop_second(rng):
+    program = [
+        entry(READ, 0, rng, slice_index=0, mode=1, distance=2),
+        entry(READ, 9, rng, slice_index=0, mode=1, distance=5),
+        entry(READ, 0, rng, slice_index=0, mode=1, distance=8),
+        entry(READ, 8, rng, slice_index=0, mode=1, distance=11),
+        entry(WRITE, 0, rng, slice_index=0, mode=0),
+        entry(READ, 10, rng, slice_index=0, mode=1, distance=1),
+    ]
+    mark_last_read(program, len(program))
+    return program
+
+
+# End-of-cycle flag: a read of the word that the last write of the pass
+# before wrote, then 20 writes; optionally bit 10 on some writes too
+def build_last_write(rng, flag_writes):
+    memories = [1, 2, 4, 5, 6, 7, 11, 12, 21, 24, 27, 32, 33]
+    program = [entry(READ, 0, rng, slice_index=0, mode=1, distance=1)]
+    for index in range(20):
+        memory = 0 if index == 19 else rng.choice(memories)
+        end = 1 if flag_writes and (index % 6 == 5 or index == 19) else 0
+        program.append(entry(WRITE, memory, rng, slice_index=0 if memory == 0 else None, end=end))
+    mark_last_read(program, len(program))
+    return program
+
+
+def build_writes_only(rng):
+    program = [entry(WRITE, memory, rng) for memory in (1, 4, 12, 24, 33, 6)]
+    program[-1] |= 1 << 10
+    return program
+
+
 def write_hex(name, values, digits, count):
     path = os.path.join(HERE, name)
     with open(path, "w") as handle:
@@ -362,6 +416,15 @@ def main():
     program, expect = build_counterexamples()
     write_hex("counterexamples.prog.hex", program, 8, len(program))
     write_hex("counterexamples.expect.hex", expect, 5, len(expect))
+
+    # Cases of the second review, from their own seed so that the files above stay as they were
+    rng = random.Random(20261220)
+    write_hex("dependent.prog.hex", build_dependent(), 8, 3)
+    write_hex("stop_first.prog.hex", build_stop_first(rng), 8, 8)
+    write_hex("stop_second.prog.hex", build_stop_second(rng), 8, 6)
+    write_hex("last_write.prog.hex", build_last_write(rng, False), 8, 21)
+    write_hex("write_flag.prog.hex", build_last_write(rng, True), 8, 21)
+    write_hex("writes_only.prog.hex", build_writes_only(rng), 8, 6)
 
 
 if __name__ == "__main__":

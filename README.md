@@ -53,7 +53,7 @@ Closed:
   (`make model`); each catches its deliberately broken rules.
 - RTL of all three levels, the cycle-accurate reference model and the
   self-checking testbench: nine runs pass; 100% line and branch coverage;
-  29 of 30 and 20 of 20 mutants caught.
+  30 of 30 and 20 of 20 mutants caught.
 - Four-state check of the control outputs under Icarus (`make xcheck`).
 - Floorplans derived from placed areas, every level placed within 5% of the
   period at SS.

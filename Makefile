@@ -8,7 +8,7 @@ LEVELS = mme_bank mme_seq mme_top
 include flow/flow.mk
 include ci.mk
 
-.PHONY: help model bench xcheck scan signoff clean
+.PHONY: help model bench xcheck scan flat-timing latency signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -16,6 +16,8 @@ help:
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make xcheck      four-state check of the control outputs"
 	@echo "make scan        scan shift simulation through every chain of every level"
+	@echo "make flat-timing flat timing of the top across its partitions, every mode and corner"
+	@echo "make latency     read latency against its limit, with the routed hops"
 	@echo "make flow-LEVEL-STAGE   implementation flow (see flow/flow.mk)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
@@ -43,13 +45,26 @@ $(SCAN_TARGETS): scan-%:
 	bash scripts/scan_shift.sh --stage $(SCAN_STAGE) --partition-stage $(SCAN_PARTITION_STAGE) \
 	  --simulator $(SCAN_SIMULATOR) $*
 
+# Flat timing across the hierarchy
+flat-timing:
+	bash scripts/flat_timing.sh --jobs 2 --out build/flat
+
+# Read latency, with the routed hops at SS
+# Flat timing's exit status is ignored here, because the hop figures count
+# even where another path fails.
+latency: bench
+	-bash scripts/flat_timing.sh --sdc func=constraints/mme_top_func.sdc --corners SS --out build/flat/latency
+	tclsh scripts/latency_check.tcl build/signoff-bench/bench build/flat/latency/func_SS.figures
+
 # Full sign-off of every level
 signoff: $(foreach level,$(LEVELS),flow-$(level)-gds)
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || exit 1; \
 	done
 	$(MAKE) scan
+	$(MAKE) flat-timing
+	$(MAKE) latency
 	python3 scripts/ir_sum.py
 
 clean:
-	rm -rf build/flow build/signoff build/signoff-* build/scan
+	rm -rf build/flow build/signoff build/signoff-* build/scan build/flat

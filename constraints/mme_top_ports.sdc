@@ -23,9 +23,11 @@ set_output_delay {*}$outside -max 1000 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Resets
-# Give the raw resets an arrival at the clock edge, so that the paths bounded below count as constrained.
+# Give the raw resets an arrival at a core clock edge, so that the paths bounded below count as constrained.
+# The AXI reset is referred to the core clock too, because axi_clk's first edge lies one core period after
+# time zero, which the path delay below would otherwise count against the reset.
 set_input_delay -clock $stream_clock 0 [get_ports rst_n]
-set_input_delay -clock $axi_port_clock 0 [get_ports axi_rst_n]
+set_input_delay -clock $stream_clock 0 [get_ports axi_rst_n]
 
 # Bound the raw core reset to one core cycle. It is asynchronous and reaches only the first stage of its synchronizer.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]

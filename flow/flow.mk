@@ -53,8 +53,10 @@ flow_stage_clean = clean_all
 # Read each level's constraints through a one-line copy
 # ORFS copies the SDC into its results folder, where the level's SDC would
 # no longer find the files that it sources beside itself. The copy is renewed
-# whenever any constraint file changes, so synthesis reruns then.
-$(FLOW_BUILD)/%/constraints.sdc: $(FLOW_SDC_DIR)/%.sdc $(wildcard $(FLOW_SDC_DIR)/*.sdc)
+# whenever the level's own or a shared constraint file changes, so synthesis
+# reruns then.
+FLOW_SHARED_SDC = $(filter-out $(FLOW_SDC_DIR)/mme_%,$(wildcard $(FLOW_SDC_DIR)/*.sdc))
+$(FLOW_BUILD)/%/constraints.sdc: $(FLOW_SDC_DIR)/%.sdc $(FLOW_SDC_DIR)/%_ports.sdc $(FLOW_SHARED_SDC)
 	mkdir -p $(@D)
 	echo "source $(FLOW_SDC_DIR)/$*.sdc" > $@
 
@@ -67,14 +69,16 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
 
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output.
+# several corners loaded every view gets the slow clock-to-output. The
+# typical view serves sign-off's power and IR-drop analysis at the top.
+FLOW_VIEW_CORNERS ?= slow fast typical
 define FLOW_VIEW_RULES
 .PHONY: flow-$(1)-abstract
 flow-$(1)-abstract: $(call flow_views,$(1))/$(1).lef
 
 $(call flow_views,$(1))/$(1).lef: $(call flow_results,$(1))/$(ABSTRACT_SOURCE).odb
 	mkdir -p $(call flow_views,$(1))
-	for corner in slow fast; do \
+	for corner in $(FLOW_VIEW_CORNERS); do \
 	  $$(MAKE) $$(call flow_args,$(1)) CORNERS=$$$$corner VIEW_CORNER=$$$$corner \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_DIR=$(call flow_views,$(1)) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run || exit 1; \

@@ -22,8 +22,17 @@ def rail_drops(path):
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
 
-    # Take each rail's own figure where the report gives one
+    # Take each rail's own drop from the check's items (drop/VDD, drop/VSS)
     drops = {}
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        if match and match.group(1) in RAILS:
+            number = re.match(r"\s*([0-9.]+)\s*%", item.get("text", ""))
+            if number is None:
+                raise ValueError(f"unparsed item {item.get('name')}: {item.get('text')}")
+            drops[match.group(1)] = (float(number.group(1)), "own")
+
+    # Take each rail's own figure where the report gives one
     for key, value in figures.items():
         match = re.fullmatch(r"ir_drop_pct[/:._-](\w+)|(\w+)[/:._-]ir_drop_pct", key)
         rail = match and (match.group(1) or match.group(2))

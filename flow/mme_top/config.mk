@@ -19,6 +19,7 @@ export ADDITIONAL_LIBS = $(VIEW_LIBS)
 endif
 MACRO_SLOW_LIBS = $(ADDITIONAL_LIBS)
 MACRO_FAST_LIBS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_fast.lib)
+MACRO_TYPICAL_LIBS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_typical.lib)
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 
 # Floorplan
@@ -33,7 +34,7 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export SCAN_CHAINS = 2
 # Longest chain of each partition, from its own stitching
-export SCAN_BLOCK_CHAIN_LENGTHS = mme_bank 273 mme_seq 1150
+export SCAN_BLOCK_CHAIN_LENGTHS = mme_bank 273 mme_seq 1151
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2
@@ -43,7 +44,11 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # their clock pins, the bank's mean arrival in its routed run. The top's own
 # registers are delayed to match.
 export CLOCK_PORT_NET = clk
+export CLOCK_NAME = core_clk
 export PARTITION_CLOCK_LATENCY = 360
+
+# Routing across the sequencer
+export CROSSING_BLOCK = mme_seq
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -92,11 +92,14 @@ report_clock_skew
 # top's registers and the partitions' registers see the clock edge together
 # and paths across the boundary need no hold buffers.
 if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
+  # Registers on the core clock itself
+  # Registers of a divided clock show its later edge in their arrival.
   proc register_clock_pins { } {
     set pins [list]
     foreach pin [get_pins -hierarchical */CLK] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] } {
+      set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] && $clocks == [list $::env(CLOCK_NAME)] } {
         lappend pins $pin
       }
     }
@@ -111,42 +114,20 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
     return [expr { $sum / [llength $pins] }]
   }
 
-  # Find the buffer at the root of the register tree
-  # It is the buffer on the clock's net whose subtree reaches registers and no
-  # partition.
-  set clock_net [$block findNet $::env(CLOCK_PORT_NET)]
-  set register_root ""
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set reaches_block 0
-    set reaches_register 0
-    set pending [list [[$inst findITerm Y] getNet]]
-    while { [llength $pending] > 0 } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if { [$load isOutputSignal] } {
-          continue
-        } elseif { [$master isBlock] } {
-          set reaches_block 1
-        } elseif { [regexp {^(BUF|INV)} [$master getName]] } {
-          lappend pending [[[$load getInst] findITerm Y] getNet]
-        } else {
-          set reaches_register 1
-        }
-      }
-    }
-    if { $reaches_register && !$reaches_block } {
-      set register_root $inst
-    }
-  }
-  if { $register_root == "" } {
+  # Find the root net of the register tree
+  # The tree builder splits registers from hardened blocks and names the
+  # registers' root net after the clock net.
+  set register_net [$block findNet "$::env(CLOCK_PORT_NET)_regs"]
+  if { $register_net == "NULL" } {
     error "Clock tree: no register tree of its own under $::env(CLOCK_PORT_NET)"
   }
+  set register_loads [list]
+  foreach iterm [$register_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend register_loads $iterm
+    }
+  }
+  lassign [[[lindex $register_loads 0] getInst] getLocation] chain_x chain_y
 
   # Aim at the latest partition pin plus the partitions' insertion
   set ::clock_tree_built 1
@@ -167,26 +148,97 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
   set registers [register_clock_pins]
   puts [format "Clock tree: top registers at %.1f ps, partition registers at %.1f ps" [mean_arrival $registers] $target]
 
-  # Add buffers ahead of the root until the registers reach the target
+  # Add buffers ahead of the register tree until its registers reach the target
   set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  lassign [$register_root getLocation] chain_x chain_y
-  set input_pin [$register_root findITerm A]
+  set chain_net $register_net
   set stages 0
   while { [mean_arrival $registers] < $target && $stages < 40 } {
     set buffer [odb::dbInst_create $block $chain_master "clkbuf_partition_delay_$stages"]
     set net [odb::dbNet_create $block "clknet_partition_delay_$stages"]
     $net setSigType CLOCK
-    $input_pin disconnect
-    [$buffer findITerm A] connect $clock_net
+    foreach iterm $register_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $chain_net
     [$buffer findITerm Y] connect $net
-    $input_pin connect $net
     $buffer setLocation $chain_x $chain_y
     $buffer setPlacementStatus PLACED
-    set input_pin [$buffer findITerm A]
+    set chain_net $net
     incr stages
     estimate_parasitics -placement
   }
   puts [format "Clock tree: %d delay buffers put the top registers at %.1f ps" $stages [mean_arrival $registers]]
+}
+
+# Take west-east nets through the south channel
+# The sequencer runs from the south channel to the north edge and blocks M1
+# to M6, and M7 runs north-south only, so a net with pins on both sides of it
+# can cross only in the south channel. The global router does not search that
+# far outside a net's box, so each such net gets a buffer under the
+# sequencer's middle, and both halves then reach the channel within their
+# own boxes. Repair must not remove the buffer again.
+if { [info exists ::env(CROSSING_BLOCK)] } {
+  set crossing_block ""
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $::env(CROSSING_BLOCK) } {
+      set crossing_block $inst
+    }
+  }
+  if { $crossing_block == "" } {
+    error "Crossings: no instance of $::env(CROSSING_BLOCK)"
+  }
+  set box [$crossing_block getBBox]
+  set crossing_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set crossing_y [expr { [$box yMin] / 2 }]
+  set crossing_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set crossings 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+
+    # Sort the pins by side
+    # A net with a pin in the channel already has the channel in its box.
+    set driver ""
+    set sides [dict create west {} east {}]
+    set in_channel 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set side [expr { $x < $crossing_x ? "west" : "east" }]
+      if { $y < [$box yMin] } {
+        set in_channel 1
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+        set driver_side $side
+      } else {
+        dict lappend sides $side $iterm
+      }
+    }
+    if { $driver == "" || $in_channel || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set far [dict get $sides [expr { $driver_side == "west" ? "east" : "west" }]]
+    if { [llength $far] == 0 } {
+      continue
+    }
+
+    # Drive the far side from a buffer in the channel
+    set buffer [odb::dbInst_create $block $crossing_master "crossing_buffer_$crossings"]
+    set far_net [odb::dbNet_create $block "crossing_net_$crossings"]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation $crossing_x $crossing_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr crossings
+  }
+  puts "Crossings: $crossings nets buffered under $::env(CROSSING_BLOCK)"
+  estimate_parasitics -placement
 }
 
 # Repair setup and hold, then legalize

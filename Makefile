@@ -8,7 +8,7 @@ LEVELS = mme_bank mme_seq mme_top
 include flow/flow.mk
 include ci.mk
 
-.PHONY: help model bench xcheck scan flat-timing latency signoff clean
+.PHONY: help model bench xcheck scan targets flat-timing latency signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -16,6 +16,7 @@ help:
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make xcheck      four-state check of the control outputs"
 	@echo "make scan        scan shift simulation through every chain of every level"
+	@echo "make targets     floorplan, scan and SLVT targets on each level's final layout"
 	@echo "make flat-timing flat timing of the top across its partitions, every mode and corner"
 	@echo "make latency     read latency against its limit, with the routed hops"
 	@echo "make flow-LEVEL-STAGE   implementation flow (see flow/flow.mk)"
@@ -45,6 +46,16 @@ $(SCAN_TARGETS): scan-%:
 	bash scripts/scan_shift.sh --stage $(SCAN_STAGE) --partition-stage $(SCAN_PARTITION_STAGE) \
 	  --simulator $(SCAN_SIMULATOR) $*
 
+# Floorplan, scan and SLVT targets on each level's final layout
+TARGET_CHECKS = $(addprefix targets-,$(LEVELS))
+.PHONY: $(TARGET_CHECKS)
+targets: $(TARGET_CHECKS)
+$(TARGET_CHECKS): targets-%:
+	$(MAKE) $(call flow_args,$*) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(call flow_results,$*)/6_final.odb run
+	$(MAKE) $(call flow_args,$*) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
+	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(call flow_results,$*)/6_final.odb run
+
 # Flat timing across the hierarchy
 flat-timing:
 	bash scripts/flat_timing.sh --jobs 2 --out build/flat
@@ -62,6 +73,7 @@ signoff: $(foreach level,$(LEVELS),flow-$(level)-gds)
 	  signoff run signoff/$$level.toml || exit 1; \
 	done
 	$(MAKE) scan
+	$(MAKE) targets
 	$(MAKE) flat-timing
 	$(MAKE) latency
 	python3 scripts/ir_sum.py

@@ -18,3 +18,17 @@ set axi_port_clock axi_clk
 set test_clock core_clk
 source $constraint_dir/mme_top_ports.sdc
 source $constraint_dir/test_ports.sdc
+
+# Shift paths
+# Scan shift runs at 100 MHz and sign-off times it in shift mode. The flow
+# repairs only the hold of shift paths, because their setup against the core
+# and AXI clocks here would chase paths that never run at those clocks (a
+# lockup latch on the AXI clock into the next register's scan input missed
+# by 560 ps).
+set shift_endpoints [concat \
+  [get_pins -hierarchical */SI] \
+  [get_pins -hierarchical scan_lockup_*/D] \
+  [get_pins -quiet u_*/scan_in*] \
+  [get_ports scan_out*]]
+set_false_path -setup -to $shift_endpoints
+set_false_path -setup -from [get_ports {scan_en test_mode}]

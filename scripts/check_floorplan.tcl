@@ -48,12 +48,14 @@ proc overlaps { box xmin ymin xmax ymax } {
 }
 
 # Find macros and standard cells
+# Filler and decap cells of a finished layout hold no logic and are left out.
 set macros [list]
 set cells [list]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
     lappend macros $inst
-  } else {
+  } elseif { [$master getType] != "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]] } {
     lappend cells $inst
   }
 }

@@ -42,13 +42,22 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Clock tree
 # The partitions' registers see the clock about 360 ps (slow corner) after
 # their clock pins, the bank's mean arrival in its routed run. The top's own
-# registers are delayed to match.
+# registers are delayed to match by the tree-completion hook. The tree
+# builder's own delay buffers are left out: balancing to the partitions'
+# insertion and again below the AXI clock gate, it put 13 extra stages
+# ahead of the gate and clocked the AXI registers 650 ps after the core
+# registers that feed them.
+export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
+  -delay_buffer_derate 0 -no_insertion_delay
 export CLOCK_PORT_NET = clk
 export CLOCK_NAME = core_clk
 export PARTITION_CLOCK_LATENCY = 360
 
 # Routing across the sequencer
+# Repair keeps the buffers that take west-east nets through the south channel.
 export CROSSING_BLOCK = mme_seq
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -177,7 +177,7 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
 # can cross only in the south channel. The global router does not search that
 # far outside a net's box, so each such net gets a buffer under the
 # sequencer's middle, and both halves then reach the channel within their
-# own boxes. Repair must not remove the buffer again.
+# own boxes. The top's settings keep repair from removing the buffers again.
 if { [info exists ::env(CROSSING_BLOCK)] } {
   set crossing_block ""
   foreach inst [$block getInsts] {
@@ -234,7 +234,6 @@ if { [info exists ::env(CROSSING_BLOCK)] } {
     [$buffer findITerm Y] connect $far_net
     $buffer setLocation $crossing_x $crossing_y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     incr crossings
   }
   puts "Crossings: $crossings nets buffered under $::env(CROSSING_BLOCK)"

@@ -68,4 +68,4 @@ export CTS_CLUSTER_DIAMETER = 40
 # Routing
 export MIN_ROUTING_LAYER = M2
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl

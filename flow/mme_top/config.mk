@@ -43,21 +43,32 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # The partitions' registers see the clock about 360 ps (slow corner) after
 # their clock pins, the bank's mean arrival in its routed run. The top's own
 # registers are delayed to match by the tree-completion hook. The tree
-# builder's own delay buffers are left out: balancing to the partitions'
-# insertion and again below the AXI clock gate, it put 13 extra stages
-# ahead of the gate and clocked the AXI registers 650 ps after the core
-# registers that feed them.
+# builder balances to the partitions' insertion, and again below the AXI
+# clock gate, where it put 13 extra stages ahead of the gate and clocked the
+# AXI registers 560 ps after the core registers that feed them. Delay buffers
+# for macros are left out here, and the hook lets the gate skip its chain.
 export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
-  -delay_buffer_derate 0 -no_insertion_delay
+  -delay_buffer_derate 0
 export CLOCK_PORT_NET = clk
 export CLOCK_NAME = core_clk
+export AXI_CLOCK_NAME = axi_clk
+export AXI_CLOCK_GATE = u_axi_gate/u_cell
 export PARTITION_CLOCK_LATENCY = 360
 
 # Routing across the sequencer
 # Repair keeps the buffers that take west-east nets through the south channel.
 export CROSSING_BLOCK = mme_seq
 export SKIP_BUFFER_REMOVAL = 1
+
+# Repair after global routing
+# The repair after the tree meets setup and hold with placement parasitics.
+# After global routing, hold repair at the top inserted 1,386 buffers on 182
+# endpoints and stopped at its buffer limit (RSZ-0060), chasing the fast
+# corner against latencies that the two-corner session mixes. The top goes
+# to detailed routing from the tree's repair, and sign-off judges each corner
+# alone.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing
 export MAX_ROUTING_LAYER = M7

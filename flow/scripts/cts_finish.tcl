@@ -92,14 +92,24 @@ report_clock_skew
 # top's registers and the partitions' registers see the clock edge together
 # and paths across the boundary need no hold buffers.
 if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
-  # Registers on the core clock itself
-  # Registers of a divided clock show its later edge in their arrival.
-  proc register_clock_pins { } {
+  # Registers of one clock
+  # Registers of a divided clock are listed apart, because their arrival
+  # follows the gate.
+  proc driver_of { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc clock_pins { clock_name } {
     set pins [list]
     foreach pin [get_pins -hierarchical */CLK] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] && $clocks == [list $::env(CLOCK_NAME)] } {
+      if { [regexp {^(SDF|DFF|ICG|DLL)} $master] && $clocks == [list $clock_name] } {
         lappend pins $pin
       }
     }
@@ -129,11 +139,40 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
   }
   lassign [[[lindex $register_loads 0] getInst] getLocation] chain_x chain_y
 
-  # Aim at the latest partition pin plus the partitions' insertion
+  # Time the tree as built
   set ::clock_tree_built 1
   read_sdc $::env(CONSTRAINTS_FILE)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  # Pull the AXI clock gate up its chain of delay buffers
+  # The tree builder balances the gated AXI tree as if its registers began at
+  # the gate, and puts a chain of delay buffers ahead of the gate. The AXI
+  # registers then came 560 ps after the core registers that feed them. The
+  # gate skips one buffer of its own chain at a time while its registers are
+  # later than the core registers.
+  set gate_pin [[$block findInst $::env(AXI_CLOCK_GATE)] findITerm CLK]
+  set core_pins [clock_pins $::env(CLOCK_NAME)]
+  set gated_pins [clock_pins $::env(AXI_CLOCK_NAME)]
+  set skipped 0
+  while { [mean_arrival $gated_pins] > [mean_arrival $core_pins] } {
+    set net [$gate_pin getNet]
+    set driver [driver_of $net]
+    if { $driver == "" || [llength [$net getITerms]] != 2 || ![string match *delaybuf* [[$driver getInst] getName]] } {
+      break
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    $gate_pin disconnect
+    $gate_pin connect $upstream
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr skipped
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: the AXI clock gate skips %d delay buffers; AXI registers at %.1f ps, core registers at %.1f ps" \
+    $skipped [mean_arrival $gated_pins] [mean_arrival $core_pins]]
+
+  # Aim at the latest partition pin plus the partitions' insertion
   set partition_pins [list]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -145,7 +184,7 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
     set arrival [expr { [get_property $pin arrival_max_rise] + $::env(PARTITION_CLOCK_LATENCY) }]
     set target [expr { max($target, $arrival) }]
   }
-  set registers [register_clock_pins]
+  set registers [clock_pins $::env(CLOCK_NAME)]
   puts [format "Clock tree: top registers at %.1f ps, partition registers at %.1f ps" [mean_arrival $registers] $target]
 
   # Add buffers ahead of the register tree until its registers reach the target

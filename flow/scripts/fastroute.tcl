@@ -5,14 +5,8 @@
 # cross the SRAM columns on M6 alone. The platform's flat 25% derating left
 # about 600 overflowing edges there; M4 and M6, which carry no cell pins,
 # are derated less.
-# A level whose cells crowd M2 and M3 pin access derates them further
-# (PIN_LAYER_ADJUSTMENT), so that more wire goes up to M4 to M6.
-set pin_layer_adjustment 0.25
-if { [info exists ::env(PIN_LAYER_ADJUSTMENT)] } {
-  set pin_layer_adjustment $::env(PIN_LAYER_ADJUSTMENT)
-}
-set_global_routing_layer_adjustment M2 $pin_layer_adjustment
-set_global_routing_layer_adjustment M3 $pin_layer_adjustment
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.05

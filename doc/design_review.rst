@@ -177,7 +177,7 @@ Second review of the plan
 
 A second review worked five more cases through the plan and the interface,
 without running anything. Each case became a test or a check, which was run on
-the RTL before and after its fix.
+the RTL before and after its fix. Case S6 was found while S3 was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +264,21 @@ the RTL before and after its fix.
        write and a PROGRAM read; exact answer time for each case, read-back
        after the reset, 300-cycle time-out on BVALID and RVALID). It failed
        on the earlier RTL.
+   * - S6
+     - RUN is cleared and set again before the fetch reaches the wrap. The
+       fetch started at entry 0 whenever RUN rose, so it cut the pass in
+       progress short although the operands of its remaining operations had
+       been accepted, and every later operation took another operation's
+       operand.
+     - high
+     - The fetch starts at entry 0 only when it is idle, after a core reset
+       or after it stopped at a wrap. RUN set again before the wrap cancels
+       the stop, and every port behaves as if RUN had not been cleared. RUN
+       set after the fetch stopped, while BUSY is still 1, starts the next
+       pass and discards nothing. The reference model follows the same rule.
+     - ``test=programs`` (37 restarts of a program of 101, with RUN seen set
+       again from 40 cycles before the wrap to the wrap cycle itself and
+       from 1 to 8 cycles after it, with CTRL, STATUS and LENGTH accesses in
+       between, with the stopped pass held by reads or by operands, and from
+       idle; every pass must be whole). The earlier fetch failed at the first
+       restart.

@@ -45,7 +45,9 @@ Run                           Covers
                               ``peak_ops_per_kcycle`` and
                               ``read_latency_cycles``; activity for power
 ``test=hazards``              The six counterexamples of the Murphi models as
-                              directed cases, then same-sub-bank pairs, RMW
+                              directed cases, then a supersede on both lanes
+                              at once in each of the eight sub-banks of a
+                              partition, then same-sub-bank pairs, RMW
                               followed by a read, narrow write or 64-bit
                               write at ages 1 to 3, an RMW that clears a
                               byte, a new operation entering IR1 behind a
@@ -79,7 +81,9 @@ Run                           Covers
                               Then the end-of-cycle flag: a read followed by
                               20 writes, the same with bit 10 also on four
                               writes, and a program of writes only, which
-                              must send no read beat.
+                              must send no read beat. Then RUN is cleared
+                              and set again in a program of 101, as
+                              described below.
 ``test=reset_access``         Core reset swept over 12 cycles around a
                               PROGRAM write, then a PROGRAM read, while
                               stopped. Each access must be answered OKAY at
@@ -90,14 +94,89 @@ Run                           Covers
                               answer missing for 300 cycles fails the run.
 ============================= ===============================================
 
+``test=programs`` ends by clearing RUN and setting it again 37 times in a
+program of 101 operations, each time with a CTRL write and checked cycle by
+cycle against the model like every other run. A pass of 101 takes an odd
+number of cycles, so the restarts meet the AXI edges in both phases. The
+bench classifies what the fetch makes of each restart and prints it with
+its distance from the wrap, and the run prints the counts at its end.
+
+- RUN is set again at once after the clear, which is issued at five points
+  across a pass, at every entry from 64 to 89, and once late enough for the
+  fetch to see the clear in the next pass. The fetch sees RUN set again
+  from 40 cycles before the wrap down to the wrap cycle itself, where the
+  stop is cancelled, and from 1 to 8 cycles after the wrap, where the fetch
+  has stopped and a start finds the stopped pass still draining or, at 8
+  cycles, drained. The run fails unless both sides of the boundary at the
+  wrap cycle are reached.
+- CTRL, STATUS and a LENGTH write come between the clear and the set. CTRL
+  must read 0, STATUS must read BUSY 1 and the LENGTH write must be answered
+  SLVERR, and the stop must be cancelled.
+- The stopped pass is held, once by ``rd_ready`` low from 20 entries before
+  the wrap and once by holding back its last six operands, and RUN is set 10
+  or 20 cycles after the wrap. Each must be a start with operations queued.
+- RUN is set once the engine is stopped, with the operands of the next pass
+  queued. Each must be a start from idle.
+
+At the end every pass must be whole. The operations issued, counted from
+``trc_issue``, must make whole passes of 101, and the link must carry three
+end-of-cycle flags per pass.
+
+The supersede cases of ``test=hazards`` take sub-bank k of two bank
+partitions, one word on lane 0 and one on lane 1. Both words get a narrow
+write in cycle 0 and a 64-bit write with the supersede tag in cycle 1, zeros
+on one lane and ones on the other, and are read in cycle 5, after the
+write-backs. The same follows in cycles 6, 7 and 11 with the patterns
+swapped, so every data bit of each lane's path into the write buffer is seen
+at 0 and at 1 in every sub-bank. Each case is judged like a counterexample,
+by issue cycle, lane and tag of every operation and the latency of its reads.
+
+Resets at the start
+~~~~~~~~~~~~~~~~~~~
+
 The bench follows the core reset timing of the interface, with the first
-reset edge 12 cycles after ``rst_n`` is sampled low. It checks every output
-from cycle 13, because the outputs are unknown until that edge.
+reset edge 12 cycles after ``rst_n`` is sampled low. It checks the stream
+outputs and ``trc_issue`` from cycle 13, because they are unknown until that
+edge.
+
+The AXI outputs are judged by the AXI reset instead. If the ``axi_clk`` edge
+that ends cycle L is the first to sample ``axi_rst_n`` low, the slave's
+registers take their reset at the third ``axi_clk`` edge after it, at the end
+of cycle L+6. The bench checks from cycle L+8 that every AXI ready and valid
+is 0 and that the response fields read 0, until two cycles after the reset
+ends. The AXI outputs change only at ``axi_clk`` edges, so cycles L+7 and L+8
+see the same values.
+
+The reset at power-up is treated the same way. ``axi_rst_n`` is low from time
+0 and the first edge of the master's ``axi_clk`` ends cycle 1, so the bench's
+AXI master neither samples an AXI output nor counts a transfer before cycle
+9, and the check that outputs change only at ``axi_clk`` edges and the
+four-state check of the AXI outputs start there. The AXI readys must also be
+0 from cycle 4, as the core reset timing of the interface gives for the core
+reset at power-up.
+
+Gate-level simulation starts every run from random register values. Before
+the bench waited for the AXI reset, every gate-level run of the bank
+partition failed from the third random start with ``ERROR cycle 1: AXI read
+data with no read open``, because the master took a random
+``s_axi_rvalid`` as a response. The check of the AXI outputs in reset was
+seen to fail on a copy of the RTL whose ``s_axi_rvalid`` has no reset, where
+the four-state check reports ``ERROR cycle 9: AXI output high in AXI reset
+(awready 0 wready 0 arready 0 bvalid 0 rvalid x)``.
+
+Results
+~~~~~~~
 
 Results on the current sources, from ``signoff run --only
-design,bench,coverage``: all twelve runs pass, in 1.3 s of simulation
+design,bench,coverage``: all twelve runs pass, in 1.4 s of simulation
 together. The workload gives 2,000 operations per 1,000 cycles and a read
 latency of 7 cycles. Coverage is 100% of lines (658) and branches (284).
+The bank partition's configuration runs the first six runs through the top
+and covers 100% of the bank's lines (81) and branches (29).
+
+Sign-off's gate-level simulation of the bank partition passes all six runs
+on the synthesized and on the final netlist, each from three random starts
+and from all ones, with the other partitions and the top in RTL.
 
 ============================= ===============================================
 Run                           Figures
@@ -112,9 +191,20 @@ Run                           Figures
                               operands queued at the start. Every read of
                               both flag programs carries the flag, and the
                               program of writes only sends no read beat.
+``test=programs`` restarts    Of 37 restarts, 16 cancel the stop (the
+                              nearest with RUN seen set in the wrap cycle),
+                              15 start while the stopped pass drains (the
+                              nearest in the cycle after the wrap) and 6
+                              start from idle, with 15 to 20 operands
+                              queued. The run issues 41 whole passes with
+                              123 end flags.
 ``test=reset_access``         For writes and for reads alike, 2 accesses
                               executed as the readys fell, 3 before, 2 were
                               held through the reset and 5 accepted after it.
+``test=hazards``              All 8 supersede cases issue as intended, with
+                              32 supersedes and their 32 reads on the link
+                              7 cycles after issue. The run takes 6,630
+                              cycles.
 ``test=backpressure``         149 beats of one operand
 ``test=random``               468 and 388 beats of one operand
 ============================= ===============================================
@@ -131,15 +221,51 @@ The RTL before one-operand beats and the longer core reset fails
 the readys fell 6 to 10 cycles late, after the reset, although no access went
 without an answer. These runs used the earlier reset timing in the bench.
 
+The fetch that started at entry 0 whenever RUN rose fails the restarts of
+``test=programs`` at the first one, in which the fetch saw RUN set again at
+entry 34 of the pass. It went back to entry 0, so 13 cycles later the read
+beat of operations 787 and 788 differs from the model (``read beat of
+operations 787/788: 000000000000000000c00000000000000000, model
+da0000000000000000b400000000337ecf17``) and ``trc_issue`` follows. The bench
+before the restarts passed on that fetch. Both runs used the current RTL
+with only the fetch unit taken from the earlier sources.
+
 Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
 control logic. On the current sources the bench catches 30 of 30 and 20 of
-20. Six more were proved to change no output, and one, which changes only a
-bank's idle SRAM pins, was set aside by sign-off's rule. The survivor of the
-RTL before one-operand beats, a lost reset of the fetch unit's start
-detector (``run_last_q``), went with that register.
+20 at the top. Six more were proved to change no output, and one, which
+changes only a bank's idle SRAM pins, was set aside by sign-off's rule. The
+survivor of the RTL before one-operand beats, a lost reset of the fetch
+unit's start detector (``run_last_q``), went with that register.
+
+The bank partition's draw, run through the top with the bank's six runs,
+gives these results:
+
+============================= ============= ============= =================
+Mutants of ``mme_bank``       All modules   Control       Survivors
+============================= ============= ============= =================
+Before the supersede cases    28 of 30      18 of 20      4
+With the supersede cases      30 of 30      18 of 20      2
+============================= ============= ============= =================
+
+The supersede cases catch a lane-1 supersede lost in sub-bank 5
+(``u_lane1.hit[5]`` stuck at 0 in ``supersede``) and a data bit of a lane-0
+supersede stuck at 1 in sub-bank 1 (``wdata0[22]``). Both failed
+``test=hazards`` on the read that follows the write-back.
+
+The two survivors make the write buffer of sub-bank 0 or 5 load the merge
+logic's output in every cycle without a supersede, merge or not. The buffer
+is read only in the cycle after a merge or a supersede has loaded it, by the
+write-back and by a forward-tagged operation of age 1, and the sequencer
+sends no forward tag in any other case, so no traffic at the top's ports can
+show them. A probe in a copy of the RTL counted 9,806 uses of a write buffer
+over all twelve runs, and none of an entry that had not been loaded in the
+cycle before. Sign-off's proof sees the bank alone with free tags, where the
+mutants do change its outputs, so it cannot set them aside. Only a bench of
+the bank alone that sends a forward tag without a merge before it could
+catch them.
 
 Models
 ------
@@ -175,5 +301,6 @@ reset.
 Not yet run
 -----------
 
-Gate-level simulation of the synthesized and final netlists, equivalence,
-the scan shift simulation and the change-order revision's tests.
+Gate-level simulation of the sequencer's and the top's netlists (the top's
+netlist has not been built), equivalence, the scan shift simulation and the
+change-order revision's tests.

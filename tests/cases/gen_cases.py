@@ -228,22 +228,25 @@ IDLE = 15
 NO_TAG = 0
 FORWARD = 1
 SUPERSEDE = 2
+DISTINCT = 0
+ZEROS = 1
+ONES = 2
 
 
 def word(sub_bank, row):
     return row * 32 + sub_bank
 
 
-def directed_entry(kind, memory, target):
+def directed_entry(kind, memory, target, pattern=DISTINCT):
     offset = target - REGION_BASE
     assert 0 <= offset < 4096
-    return kind | (memory << 1) | (DIRECTED << 11) | (offset << 20)
+    return kind | (memory << 1) | (DIRECTED << 11) | (pattern << 18) | (offset << 20)
 
 
 # One operation of a directed case, with the outcome that the bench checks
-def op(kind, target, cycle=None, lane=0, tag=NO_TAG, pair=0, busy=0, narrow=False):
+def op(kind, target, cycle=None, lane=0, tag=NO_TAG, pair=0, busy=0, narrow=False, pattern=DISTINCT):
     memory = NARROW_MEMORY if narrow else FULL_MEMORY
-    return {"entry": directed_entry(kind, memory, target), "cycle": cycle, "lane": lane, "tag": tag,
+    return {"entry": directed_entry(kind, memory, target, pattern), "cycle": cycle, "lane": lane, "tag": tag,
             "pair": pair, "busy": busy, "read": kind == READ}
 
 
@@ -265,15 +268,20 @@ def expectation(operation, release, case):
     return value
 
 
+# Add beats of two operations, each with its release and the case that it belongs to
+def add_beats(program, expect, case, schedule):
+    for release, first, second in schedule:
+        for position, operation in enumerate((first, second)):
+            program.append(operation["entry"])
+            expect.append(expectation(operation, release if position == 0 else 0, case))
+
+
 def build_counterexamples():
     program = []
     expect = []
 
     def beats(case, schedule):
-        for release, first, second in schedule:
-            for position, operation in enumerate((first, second)):
-                program.append(operation["entry"])
-                expect.append(expectation(operation, release if position == 0 else 0, case))
+        add_beats(program, expect, case, schedule)
 
     def run_case(case, sub_bank, row, schedule):
         w = word(0, row)
@@ -335,6 +343,37 @@ def build_counterexamples():
         (1, op(WRITE, w, 1, 1), op(WRITE, w, 2)),
     ])
 
+    mark_last_read(program, len(program))
+    return program, expect
+
+
+# Supersede on both lanes at once, in each sub-bank of a partition. Case k
+# takes sub-bank k of two partitions, A on lane 0 and B on lane 1. Narrow
+# writes of A and B in cycle 0 are followed in cycle 1 by 64-bit writes of
+# zeros and ones, which must survive the write-backs in cycle 4 (reads in
+# cycle 5). The same follows in cycles 6 and 7 with the patterns swapped, so
+# that every data bit of each lane's supersede path is seen at 0 and at 1.
+def build_supersedes():
+    program = []
+    expect = []
+    for sub_bank in range(8):
+        case = sub_bank + 1
+        partition = sub_bank % 4
+        row = 48 + 2 * sub_bank
+        a = word(8 * partition + sub_bank, row)
+        b = word(8 * ((partition + 1) % 4) + sub_bank, row)
+
+        # Write both words with known data
+        add_beats(program, expect, 0, [(IDLE, op(WRITE, a), op(WRITE, b))])
+
+        add_beats(program, expect, case, [
+            (IDLE, op(WRITE, a, 0, narrow=True), op(WRITE, b, 0, 1, narrow=True)),
+            (1, op(WRITE, a, 1, tag=SUPERSEDE, pattern=ZEROS), op(WRITE, b, 1, 1, tag=SUPERSEDE, pattern=ONES)),
+            (4, op(READ, a, 5), op(READ, b, 5, 1)),
+            (1, op(WRITE, a, 6, narrow=True), op(WRITE, b, 6, 1, narrow=True)),
+            (1, op(WRITE, a, 7, tag=SUPERSEDE, pattern=ONES), op(WRITE, b, 7, 1, tag=SUPERSEDE, pattern=ZEROS)),
+            (4, op(READ, a, 11), op(READ, b, 11, 1)),
+        ])
     mark_last_read(program, len(program))
     return program, expect
 
@@ -425,6 +464,11 @@ def main():
     write_hex("last_write.prog.hex", build_last_write(rng, False), 8, 21)
     write_hex("write_flag.prog.hex", build_last_write(rng, True), 8, 21)
     write_hex("writes_only.prog.hex", build_writes_only(rng), 8, 6)
+
+    # Supersede sweep
+    program, expect = build_supersedes()
+    write_hex("supersedes.prog.hex", program, 8, len(program))
+    write_hex("supersedes.expect.hex", expect, 5, len(expect))
 
 
 if __name__ == "__main__":

@@ -398,10 +398,35 @@ stays valid until the master takes it.
 AXI reset
 ~~~~~~~~~
 
-The AXI readys are low from one AXI cycle before the AXI slave enters reset
-until it has left it. ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 in an AXI
-reset. It also sets ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to 0,
-and each keeps that value until the next response on its channel.
+The AXI reset is timed from the ``axi_clk`` edges at which ``axi_rst_n`` is
+sampled, and counted in ``axi_clk`` edges. Edge A+1 is the ``axi_clk`` edge
+that follows edge A, two core cycles later. If ``axi_rst_n`` is sampled low at
+edge A, and sampled high again at edge B:
+
+============================================ ================================
+Event                                        ``axi_clk`` edge
+============================================ ================================
+AXI readys are 0                             From edge A+2
+Last AXI transfer that is taken              At that same edge
+Last AXI access that executes                At that same edge
+Slave registers take their reset value       At edges A+3 to B+2
+First normal edge                            Edge B+3
+AXI readys can be 1                          From edge B+4
+============================================ ================================
+
+An access that executes at or before edge A+2 takes effect. A response that
+is valid before edge A+3 can still be taken at that edge, and is cleared there
+otherwise. Every other access that was accepted is dropped without an answer,
+including one whose last part is taken at edge A+2. A PROGRAM, DESC or LENGTH
+access that has executed completes in the core, so such a write can change
+its register without being answered.
+
+``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from edge A+3 until an access
+taken after the reset is answered. The reset also sets ``s_axi_rdata``,
+``s_axi_rresp`` and ``s_axi_bresp`` to 0 at edge A+3, and each keeps that
+value until the next response on its channel. ``axi_rst_n`` must be low for at
+least two AXI cycles. A core reset at the same time can hold the readys low
+for longer (see Core reset).
 
 ``scan_out`` follows the chains only in shift mode.
 

@@ -360,9 +360,20 @@ edge at the end of cycle n+12 leaves two cycles of margin. The slave takes the
 answer even while it sees hold, since the completion would otherwise be
 cleared by the reset of ``mme_control`` before hold falls.
 
-AXI reset: ``axi_rst_n`` is synchronized on ``axi_clk``. The AXI readys fall
-one ``axi_clk`` cycle before the slave's registers take their reset, and rise
-no earlier than one ``axi_clk`` cycle after the first normal edge.
+AXI reset: ``axi_rst_n`` passes the two-flop synchronizer on ``axi_clk`` and
+one more register in ``mme_axi_reset``, whose output is the slave's reset. A
+second register follows the reset. The register that blocks the readys is set
+at each edge at which the synchronizer's output, the reset or that second
+register is low. The AXI readys therefore fall one ``axi_clk`` cycle before
+the slave's registers take their reset, and rise one ``axi_clk`` cycle after
+the first normal edge.
+
+Counted in ``axi_clk`` edges, if ``axi_rst_n`` is sampled low at edge A, the
+synchronizer's output is low after edge A+1. The readys fall at edge A+2, and
+the reset is low from there, so the slave's registers take their reset value
+at the edges from A+3. If ``axi_rst_n`` is then sampled high at edge B, the
+reset is high after edge B+2, edge B+3 is the first normal one, and the readys
+can be 1 from edge B+4.
 
 Test
 ----

@@ -59,3 +59,9 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches hold the shifted bit for half a cycle where a scan chain changes clock branch or level; each feeds only a scan input"
+
+# Offset bits above the word address
+[[allow]]
+what = "unread_input"
+names = ["op_data[13]", "op_data[14]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[109]", "op_data[110]", "op_data[111]", "op_data[112]", "op_data[113]", "op_data[114]", "op_data[115]", "op_data[116]", "op_data[117]", "op_data[118]", "op_data[119]", "op_data[120]", "op_data[121]", "op_data[122]", "op_data[123]", "op_data[124]", "op_data[125]", "op_data[126]", "op_data[127]"]
+reason = "an operand's offset is 32 bits wide and only bits 12:0 reach the 13-bit word address, so bits 31:13 of both operands are not read"

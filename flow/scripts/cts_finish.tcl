@@ -172,15 +172,52 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
   puts [format "Clock tree: the AXI clock gate skips %d delay buffers; AXI registers at %.1f ps, core registers at %.1f ps" \
     $skipped [mean_arrival $gated_pins] [mean_arrival $core_pins]]
 
-  # Aim at the latest partition pin plus the partitions' insertion
+  # Balance the partitions' clock pins
+  # Without delay buffers the tree builder left the partitions' clock pins
+  # 120 ps apart (389 to 510 ps at the slow corner), so one partition's
+  # registers ran early against another's and against the top's. Each early
+  # pin gets buffers ahead of it until it is within 20 ps of the latest.
   set partition_pins [list]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
-      lappend partition_pins [get_pins [$inst getName]/clk]
+      lappend partition_pins [$inst findITerm clk]
+    }
+  }
+  set latest 0.0
+  foreach iterm $partition_pins {
+    set latest [expr { max($latest, [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]) }]
+  }
+  set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set balance_stages 0
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    while { [get_property [get_pins $name/clk] arrival_max_rise] < $latest - 20.0 } {
+      set buffer [odb::dbInst_create $block $balance_master "clkbuf_balance_$balance_stages"]
+      set net [odb::dbNet_create $block "clknet_balance_$balance_stages"]
+      $net setSigType CLOCK
+      set upstream [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+      $buffer setPlacementStatus PLACED
+      incr balance_stages
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "Clock tree: %d buffers bring the partitions' clock pins within 20 ps of %.1f ps" $balance_stages $latest]
+
+  # Aim at the latest partition pin plus the partitions' insertion
+  set partition_clock_pins [list]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend partition_clock_pins [get_pins [$inst getName]/clk]
     }
   }
   set target 0.0
-  foreach pin $partition_pins {
+  foreach pin $partition_clock_pins {
     set arrival [expr { [get_property $pin arrival_max_rise] + $::env(PARTITION_CLOCK_LATENCY) }]
     set target [expr { max($target, $arrival) }]
   }

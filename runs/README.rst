@@ -31,14 +31,31 @@ r3    866c477   mme_seq   detailed   n/a       n/a       n/a      0        1,011
 r5    08ec7e8   mme_bank  routed     +19.7     0         +9.7     0        0     1,739      First routed bank
 r6    770ecff   mme_bank  routed,    +25.2     0         +8.1     0        0     1,753      First routed bank
                           GDS
+r7    c0327ac   mme_bank  signoff    +29.7     0         +10.4    0        0     1,754      First whole sign-off
+                                                                                            of the bank
+r8    c0327ac   mme_seq   placed     n/a       n/a       n/a      n/a      n/a   n/a        Stopped: the top's
+                                                                                            scan dealing took an
+                                                                                            SRAM for a block
+r9    c0327ac   mme_seq   signoff    +22.0     0         +11.4    0        2     4,277      Sequencer route with
+                                                                                            padded cells
+r10   ef7179b   mme_seq   detailed   n/a       n/a       n/a      0        7,778 n/a        Sequencer route with
+                          route,                                                            padded cells
+                          stopped
+t1    ef7179b   mme_top   detailed   -5.4      n/a       n/a      0        3     n/a        Trial of the top's
+                          route                                                             clock tree and global
+                                                                                            route
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
-Slack in ps. Hold is not meaningful before the tree. Run r5's figures are
-sign-off's own (extracted parasitics, both modes, both corners). DRC counts
-are the router's markers, since no GDS was written.
+Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
+r7 and r9 are sign-off's own (extracted parasitics, both modes, all
+corners), and their DRC column gives the router's markers (the DRC deck
+passed on runs r7 and r9). Run t1's slack is the flow's after the tree, on
+the sequencer's pre-route view.
 
 The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the
-bank*, *First routed bank* and *First detailed route of the sequencer*. The pictures in this
+bank*, *First routed bank*, *First detailed route of the sequencer*, *First
+whole sign-off of the bank*, *Sequencer route with padded cells* and *Trial
+of the top's clock tree and global route*. The pictures in this
 folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

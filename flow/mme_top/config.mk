@@ -47,9 +47,11 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # clock gate, where it put 13 extra stages ahead of the gate and clocked the
 # AXI registers 560 ps after the core registers that feed them. Delay buffers
 # for macros are left out here, and the hook lets the gate skip its chain.
+# The tree's buffers avoid the partitions: legalized out of a partition, one
+# landed 145 um from its registers in the west channel (559 ps of slew).
 export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
-  -delay_buffer_derate 0
+  -delay_buffer_derate 0 -obstruction_aware
 export CLOCK_PORT_NET = clk
 export CLOCK_NAME = core_clk
 export AXI_CLOCK_NAME = axi_clk

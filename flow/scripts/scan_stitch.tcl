@@ -171,6 +171,24 @@ for { set chain 0 } { $chain < $port_chains } { incr chain } {
     set shift_net [odb::dbNet_create $block "scan_in_$chain"]
     $input connect $shift_net
   }
+
+  # Add a port buffer where the input port had none
+  # A chain that begins at a block's scan input would otherwise meet the
+  # block straight from the port.
+  set buffered 0
+  foreach iterm [$shift_net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered } {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $shift_net
+    set shift_net [output_net [$buffer findITerm Y] "scan_in_buffered_$chain"]
+    set box [lindex [[lindex [$input getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
   set last_branch ""
   set last_clock ""
   set length 0

@@ -86,3 +86,18 @@ foreach width $channels {
 if { [edge [lindex $banks 1] xMax] > $core_right || [edge [lindex $banks 0] yMax] > $core_top } {
   error "Top floorplan: the partitions do not fit in the core"
 }
+
+# Remove the rows on the die's south and north edges
+# The core equals the die here, so those rows' outer rails would lie half
+# outside it, and their cells would have no via to the grid, as the first
+# routed bank showed.
+set die [$block getDieArea]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] } {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Top floorplan: removed $removed rows on the die's edges"

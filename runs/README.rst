@@ -44,10 +44,15 @@ r10   ef7179b   mme_seq   detailed   n/a       n/a       n/a      0        7,778
 t1    ef7179b   mme_top   detailed   -5.4      n/a       n/a      0        3     n/a        Trial of the top's
                           route                                                             clock tree and global
                                                                                             route
+r11   ef7179b   mme_top   final,     -176.1    -882.5    -91.8    0        3     n/a        First routed top
+                          partial
+                          signoff
+r13   ba78925   mme_top   signoff    -75.3     -326.9    -79.4    0        3     n/a        First routed top
+r14   ba78925   mme_top   signoff    -75.3     -326.9    -79.4    0        3     n/a        First routed top
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7 and r9 are sign-off's own (extracted parasitics, both modes, all
+r7, r9, r11, r13 and r14 are sign-off's own (extracted parasitics, both modes, all
 corners), and their DRC column gives the router's markers (the DRC deck
 passed on runs r7 and r9). Run t1's slack is the flow's after the tree, on
 the sequencer's pre-route view.
@@ -55,7 +60,8 @@ the sequencer's pre-route view.
 The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the
 bank*, *First routed bank*, *First detailed route of the sequencer*, *First
-whole sign-off of the bank*, *Sequencer route with padded cells* and *Trial
-of the top's clock tree and global route*. The pictures in this
-folder show the placed levels of run p3: the top with its partitions as
+whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
+of the top's clock tree and global route* and *First routed top*. The picture
+``mme_top_route.png`` shows the routed top of run r14. The other pictures in
+this folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

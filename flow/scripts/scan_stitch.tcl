@@ -172,23 +172,24 @@ for { set chain 0 } { $chain < $port_chains } { incr chain } {
     $input connect $shift_net
   }
 
-  # Add a port buffer where the input port had none
+  # Shift from the port's buffer, or add one where the port had none
   # A chain that begins at a block's scan input would otherwise meet the
-  # block straight from the port.
-  set buffered 0
+  # block straight from the port, past the buffer that the flow added.
+  set port_buffer ""
   foreach iterm [$shift_net getITerms] {
     if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set buffered 1
+      set port_buffer [$iterm getInst]
     }
   }
-  if { !$buffered } {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
-    [$buffer findITerm A] connect $shift_net
-    set shift_net [output_net [$buffer findITerm Y] "scan_in_buffered_$chain"]
+  if { $port_buffer == "" } {
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$port_buffer findITerm A] connect $shift_net
     set box [lindex [[lindex [$input getBPins] 0] getBoxes] 0]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    $port_buffer setPlacementStatus PLACED
   }
+  set shift_net [output_net [$port_buffer findITerm Y] "scan_in_buffered_$chain"]
+
   set last_branch ""
   set last_clock ""
   set length 0

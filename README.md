@@ -8,91 +8,109 @@ two operations per clock into 32 SRAM sub-banks held in four bank
 partitions. Reads return in port order on a 144-bit stream. The engine is
 built in ASAP7 at 900 MHz as a sequencer partition (`mme_seq`) and four copies
 of a bank partition (`mme_bank`) under a top (`mme_top`), with 36 SRAM
-macros and about 83,000 cells.
+macros and about 85,000 cells.
 
-![Placed top, run p3](runs/mme_top_place.png)
+![Routed top, run r14](runs/mme_top_route.png)
 
-*The top after placement (run p3, commit 866c477): banks west and east, the
-sequencer in the middle column, the top's own cells in the 11.664 um and
-10.8 um channels.*
+*The routed top (run r14, commit ba78925): banks west and east, the
+sequencer in the middle column from the south channel to the north edge,
+the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **not signed off.** Every level is placed on its designed floorplan
-and the partitions have clock trees. The bank is routed to a GDS (run r6,
-commit 770ecff): a sign-off subset met setup (+25.2 ps) and hold (+8.1 ps) in
-both modes at both corners, with a clean grid and no routing marker, but 3
-pins exceed the slew limit and 68 clock pins exceed 60 ps of slew at TT. The
-sequencer's first detailed route did not converge. No level has had a whole
-`signoff` run yet.
+Status: **not signed off.** Every level is routed to a GDS and has had a whole `signoff`
+run in both modes. The bank passes every check. The sequencer misses only
+its static IR drop and keeps two router markers. The top (run r14) misses
+hold across the AXI clock gate, a shift-path setup, clock slew in its west
+channel, its IR-drop share and three router markers, among the items that
+`signoff/pending` lists with their figures.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock | 1.111 ns (900 MHz) at SS | routed bank, sign-off with extracted parasitics: +25.2 ps (run r6); placed: sequencer +22.3 ps, top -29.5 ps (a static test-mode path); sequencer after the tree +8.0 ps | runs r6 and p3 |
-| Hold | 8 ps uncertainty, met at FF | routed bank, sign-off: +8.1 ps (run r6); sequencer after the tree +13.6 ps | runs r6 and p3 |
-| AXI4-Lite clock | 2.222 ns, divided from core | constrained; no routed timing yet | `constraints/axi_clk.sdc` |
-| Port budgets | streams 500 ps, AXI4-Lite 1,000 ps | constrained; `signoff run --early` passes the SDC checks | CI |
-| Utilization | 56% in both partitions | bank 56.1%, sequencer 55.9% after the tree | run p3, floorplan check |
-| Top channels | at most 12 um | 11.664 um upright, 10.8 um across | run p3 |
-| Outline | 2:1, streams south, AXI4-Lite west | 384.48 x 192.24 um; pin sides pass the floorplan check | run p3 |
-| SLVT share | at most 25% at every level | bank 0.1%, sequencer 0.1% after the tree; top 0.0% placed | `scripts/slvt_share.tcl`, run p3 |
-| Layers | partitions M1-M6, top M1-M7, M8-M9 power | set in the flow; not routed yet | `flow/*/config.mk` |
-| Static IR drop | 3% per rail (0.75% each partition, 2.25% top) | not run | open |
-| Throughput | 2 operations per clock | 2,000 per 1,000 cycles | bench `test=workload`, commit 1112036 |
-| Read latency | at most 10 cycles | 7 cycles | bench `test=workload`, commit 1112036 |
-| Modes | func and shift, full scan, clock gating | four chains per partition, two at the top, every flop on a chain; clock gates from synthesis; scan shift simulation passes on every chain of every level (9,171 registers on the eight top chains) | floorplan check and `make scan` on run p3 |
-| Sign-off | SIGNOFF PASS at every level | not run on routed levels | open |
+The RTL is frozen at commit c0327ac. Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+| Target | Limit | Bank (run r7) | Sequencer (run r9) | Top (run r14) |
+|---|---|---|---|---|
+| Core clock, setup at SS | 1.111 ns | +29.7 ps | +22.0 ps | **-75.3 ps** (a shift path); flat timing -97.3 ps |
+| Hold, at FF | 8 ps uncertainty | +10.4 ps | +11.4 ps | **-79.4 ps** (AXI to core); flat timing -79.4 ps |
+| Shift mode (100 MHz) | setup and hold | +4,754 / +10.4 ps | +4,729 / +11.4 ps | setup passes, hold **-79.4 ps** |
+| Clock-pin slew at TT | 60 ps | 45.4 ps | 47.0 ps | **339.9 ps** (west channel) |
+| Utilization | 56% in both partitions | 56.6% | 56.9% | no target |
+| Top channels | at most 12 um | | | 11.664 um upright, 10.8 um across |
+| SLVT share | at most 25% at every level | 0.6% | 0.2% | 0.9% |
+| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | **1.31%** (limit 0.75) | **2.52%** (limit 2.25); sum with the worst partition **3.83%** against 3% |
+| DRC and LVS | clean | pass, pass | pass, pass | DRC not finished in this session, LVS pass |
+| Router markers | none | 0 | **2** | **3** |
+| Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench) |
+| Read latency | at most 10 cycles | | | 7 cycles (bench); routed hops meet the clock at SS with +320.3 ps (broadcast) and +441.4 ps (return) |
+| Scan | full scan, 8 top chains | 4 chains, 1,089 registers | 4 chains, 4,604 registers | 8 chains of 1,092 to 1,204 steps |
+| Sign-off | SIGNOFF PASS at every level | FAIL only on record (since recorded) | FAIL on IR drop and 2 router markers | FAIL, misses listed |
+
+Figures come from `signoff run` on each level (extracted parasitics, both
+modes, SS, TT and FF) at the commits that the run table in `runs/README.rst`
+names. The SRAM views are typical only, so paths through an SRAM and its
+power are estimates. The project's own scripts gave the channel widths
+(`scripts/check_floorplan.tcl`), the SLVT share (`scripts/slvt_share.tcl`),
+the sum of IR drop over the levels (`scripts/ir_sum.py`) and the flat timing
+across the hierarchy (`scripts/flat_timing.sh`).
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface document and the design review table,
-  in `doc/`.
-- Murphi models of the bank messages and of the issue and bank pipeline
-  (`make model`); each catches its deliberately broken rules.
-- RTL of all three levels, the cycle-accurate reference model and the
-  self-checking testbench: nine runs pass; 100% line and branch coverage;
-  30 of 30 and 20 of 20 mutants caught.
-- Four-state check of the control outputs under Icarus (`make xcheck`).
-- Floorplans derived from placed areas, every level placed within 5% of the
-  period at SS.
-- Scan shift simulation through every chain of every level (`make scan`),
-  on the treed partitions and the placed top.
+- The specification, the interface and the design review (`doc/`),
+  including a second review of five cases with a directed test each.
+- RTL of all three levels, frozen at commit c0327ac. The cycle-accurate
+  reference model and the self-checking bench pass 12 runs with 100% line and
+  branch coverage. 30 of 30 and 20 of 20 mutants are caught at the top.
+- The bank passes every check of its sign-off: timing in both modes at all
+  corners, clocks, DRC, LVS, equivalence, IR drop, power, gate-level
+  simulation and mutants (run r7, figures recorded).
+- The sequencer passes timing, clocks, DRC, LVS, equivalence, gate-level
+  simulation, coverage and mutants (run r9).
+- Scan shift simulation through every chain (`make scan`), the four-state
+  check (`make xcheck`), and the floorplan and scan check in CI.
 
 Open:
 
-- The bank's clock slew at TT and three slew pins; its DRC, LVS, power and
-  IR drop. A sequencer route with pin padding. Partition views from routed
-  layouts, and the top's clock tree, route and GDS.
-- The pending list (`signoff/pending`) names each known miss with its
-  figure.
-- `signoff run` on every level in both modes, and the flat timing script.
-  The bump sources of the top and the project's own sum of the levels' drops
-  (`scripts/ir_sum.py`) are written but have no sign-off IR figures to read
-  yet.
-- The top's eight scan chains are unbalanced (544 to 1,696 registers),
-  because the stitch deals segments in turn without knowing the partitions'
-  chain lengths.
-- One mutant survives (a lost reset of the fetch unit's start detector); it
-  can only show with a one-cycle core reset, which the specification rules
-  out.
+- The sequencer's static IR drop is 1.31% against its 0.75% share, at a
+  descriptor SRAM whose thin M4 rails meet the M5 straps only every 5.4 um.
+  The SRAM macro grid needs a finer strap pitch, which takes a new
+  floorplan of the sequencer.
+- Two router markers remain in the sequencer (M4 spacing at the lowest
+  read-data pins of two SRAMs); the DRC deck passes.
+- The top: hold between the core and AXI clocks (-79.4 ps at FF), which the
+  flow leaves to a per-corner ECO stage not yet written; setup of shift
+  paths into the partitions' scan inputs (-75.3 ps); clock slew of the west
+  channel's registers (339.9 ps at TT); 14 data pins over the slew limit;
+  port-register skew (87.4 ps against 55.6); static IR drop (2.52% against
+  its 2.25% share); three router markers at partition scan pins; partition
+  scan inputs that differ from the RTL because the stitch re-deals the
+  chain segments; and a scan-input port buffer that the stitch bypassed
+  (fixed in the flow after run r14, not yet run).
+- A stop lands at the fetch's next program wrap, which can be one or more
+  passes after the pass being issued, so the cluster must go on sending
+  operands until BUSY falls (design review S3).
+- Two mutants of the bank (an idle reload of the write buffer) cannot show at
+  the top's ports; only a bench of the bank alone could catch them.
 - The read-sharing change order.
+
+The pending list (`signoff/pending`) names each known miss with its figure.
 
 ## Using the repository
 
 You need the machine's installed tools: OpenROAD-flow-scripts (`$FLOW_HOME`)
-with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout, and the `signoff` command, which is the project's sign-off.
-`make model` also needs rumur (`apt-get install rumur`).
+with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the
+project's sign-off. `make model` also needs rumur (`apt-get install rumur`).
 
 The test command is:
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the bench
-and its mutants, the four-state check, `signoff run --early` on every level,
-the sequencer's flow through placement and the floorplan and scan check.
+It runs the sign-off checks of the lock, the design description, the bench,
+its coverage and its mutants, the four-state check, `signoff run --early` on
+every level, the sequencer's flow through placement and the floorplan and
+scan check.
 
 Other targets:
 
@@ -102,13 +120,19 @@ Other targets:
 | `make bench` | bench runs on the RTL through `signoff` |
 | `make xcheck` | four-state check of the control outputs |
 | `make flow-LEVEL-STAGE` | implementation flow of `mme_bank`, `mme_seq` or `mme_top` up to `synth`, `floorplan`, `place`, `cts`, `route`, `final` or `gds` |
+| `make flow-LEVEL-abstract` | a partition's LEF and its slow, fast and typical Liberty views, one corner a session |
 | `make flow-LEVEL-report STAGE=4_cts` | slack and area of a stage's database |
 | `make scan` | scan shift simulation of every level (`SCAN_STAGE=4_cts` before routing) |
-| `make signoff` | every level to GDS, then `signoff run` on each, the scan shift simulation and the IR-drop sum |
+| `make targets` | floorplan, scan and SLVT targets on each level's final layout |
+| `make flat-timing` | flat timing of the top across its partitions, both modes, SS and FF |
+| `make latency` | read latency against its limit, with the routed hops |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own scripts |
 
 `build/` holds everything that is built. Keep it as a link to a folder
 outside the checkout (for example `/var/cache`), so that a clean clone starts
-empty.
+empty. The flow's make rules follow file dates. When you restore a build
+whose inputs have not changed in content, touch its results in stage order,
+or make reruns the stages.
 
 ## Layout of the repository
 
@@ -121,5 +145,5 @@ empty.
 | `flow/` | flow settings and Tcl hooks by stage |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and reports |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, interface, design review, verification |
+| `runs/` | run table, run records, layout pictures and recorded sign-off figures |

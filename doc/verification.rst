@@ -54,7 +54,8 @@ Run                           Covers
                               busy sub-bank
 ``test=backpressure``         ``rd_ready`` toggling, single-cycle drops and
                               long stalls; a full read-return queue; operand
-                              starvation
+                              starvation; 20 stops and starts of a program of
+                              47 with the operand queue full while stopped
 ``test=core_reset``           Core reset while running and while stopped,
                               transfers offered around assertion and release,
                               restart without reloading the program
@@ -62,7 +63,9 @@ Run                           Covers
                               running
 ``test=axi``                  Register map, strobes, LENGTH range, SLVERR
                               while not stopped, DECERR, write and read
-                              pending together, descriptor read-back
+                              pending together, descriptor read-back, DESC
+                              and PROGRAM writes of values that LENGTH
+                              would take before a run
 ``test=random`` (seeds 1, 2)  Random programs, descriptors and stream
                               patterns
 ``test=xcheck``               Short run used by the four-state check
@@ -266,6 +269,47 @@ cycle before. Sign-off's proof sees the bank alone with free tags, where the
 mutants do change its outputs, so it cannot set them aside. Only a bench of
 the bank alone that sends a forward tag without a merge before it could
 catch them.
+
+The sequencer partition's draw, run through the top with all twelve runs,
+gives these results:
+
+============================= ============= ============= =================
+Mutants of ``mme_seq``        All modules   Control       Survivors
+============================= ============= ============= =================
+Before the cases below        26 of 30      18 of 20      6
+With the cases below          28 of 30      18 of 20      4
+============================= ============= ============= =================
+
+A sequencer's LENGTH register that also takes PROGRAM and DESC writes
+(``ld_target == TARGET_LENGTH`` stuck at 1) went unseen because every run
+wrote LENGTH after its last load. ``test=axi`` now writes a descriptor
+byte and a program entry of 7 after LENGTH and then runs 23 operations,
+and the mutant fails on the ninth (``read beat of operations 8/-1``).
+LENGTH reads cannot show it, because the top answers them from its own
+copy in ``mme_control``.
+
+An operand queue that writes the upper operand of the beat register into
+entry 12 in every cycle in which the write pointer is 11
+(``accept && beat_valid[1]`` stuck at 1) needs a queue of 19 or 20 whose
+entry 12 is still waiting. ``test=backpressure`` reached that state only
+after its last stop, and the run ended before those operands issued. It now
+stops and starts a program of 47 twenty times with the queue filled while
+stopped, so that every entry in turn waits beside the write pointer, and
+the mutant fails on the first restart (``read beat of operations
+4032/4033``).
+
+The survivor in the fetch unit (``group_select`` of slot 1 from head entry
+1 stuck at 0) cannot change any port of the top. Slot 1 takes head entry 1
+only in a wrap whose group holds no program entry, that is with 0 entries
+remaining. The remaining count starts at LENGTH, falls only while it is
+above the group's word count, and restarts at LENGTH minus the restart
+pointer, which is at least 1 for every LENGTH from 1 to 1,024. The
+remaining count could reach 0 only if LENGTH changed in the cycle before a
+wrap, and the top passes a LENGTH write to the sequencer only while the
+engine is stopped, with RUN set at least one AXI access later. A probe in
+a copy of the RTL counted no fetch read with 0 entries remaining and no
+cycle with that select bit set over all twelve runs. Sign-off's proof sees
+the sequencer alone, whose load port takes LENGTH at any time.
 
 Models
 ------

@@ -91,7 +91,11 @@ Open:
   passes after the pass being issued, so the cluster must go on sending
   operands until BUSY falls (design review S3).
 - Two mutants of the bank (an idle reload of the write buffer) cannot show at
-  the top's ports; only a bench of the bank alone could catch them.
+  the top's ports; only a bench of the bank alone could catch them. Of the
+  sequencer's own draw, 28 of 30 and 18 of 20 are caught; one survivor
+  cannot occur behind the top's load rules and three are not yet studied.
+- The top's DRC run did not finish in this session, and the scan shift
+  simulation has not yet run on the routed top.
 - The read-sharing change order.
 
 The pending list (`signoff/pending`) names each known miss with its figure.

@@ -107,6 +107,17 @@ flow-$(1)-report:
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_REPORT_RULES,$(level))))
 
+# The final stage again on the routed database
+# For a change in the final stage's own hook (PRE_FINAL_REPORT_TCL) only.
+# ORFS's do- targets ignore file dates, so the routed stages stay as they are.
+define FLOW_REFINISH_RULES
+.PHONY: flow-$(1)-refinish
+flow-$(1)-refinish:
+	$$(MAKE) $$(call flow_args,$(1)) do-finish
+	$$(MAKE) $$(call flow_args,$(1)) do-gds
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_REFINISH_RULES,$(level))))
+
 # Repair rounds on a routed database (ECO_FROM, base by default)
 # Each round loads one corner's Liberty in a session of its own, because with
 # both corners loaded a divided clock takes the slow corner's latency at the
@@ -122,6 +133,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_REPORT_RULES,$(level))))
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_HOLD_MARGIN ?= 15
+# Parasitics that every round reads for the source's nets: the flow's own
+# extraction by default, or sign-off's extraction of the source variant
+# (parasitics/SS.spef of a sign-off run on it), which counts the cuts'
+# resistance and so sees the slews and hold that sign-off sees.
+ECO_PARASITICS ?=
 
 # The top's ECO settings
 # Its shift mode times hold on scan paths between the AXI and core registers
@@ -133,7 +149,8 @@ ECO_CLOCK_DELAYS_mme_top = u_control/load_rdata*20* 2
 flow_variant = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 flow_eco_args = $(call flow_args,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 flow_eco_round = $(call flow_eco_args,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(call flow_variant,$(1),$(ECO_FROM))/6_final.spef
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SPEF=$(or $(ECO_PARASITICS),$(call flow_variant,$(1),$(ECO_FROM))/6_final.spef)
 define FLOW_ECO_RULES
 .PHONY: flow-$(1)-eco
 flow-$(1)-eco:

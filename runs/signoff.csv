@@ -17,15 +17,15 @@ mme_bank,wire_length_um,178777
 mme_seq,bench_cycles,14880
 mme_seq,bench_peak_ops_per_kcycle,2000
 mme_seq,bench_read_latency_cycles,7
-mme_seq,cell_area_um2,4276.91
+mme_seq,cell_area_um2,4276.69
 mme_seq,core_area_um2,10393.8
 mme_seq,die_area_um2,10424.8
 mme_seq,excepted_endpoints,0
 mme_seq,exceptions,4
-mme_seq,hold_slack_ns,0.011419
+mme_seq,hold_slack_ns,0.010838
 mme_seq,period_ns,1.111
-mme_seq,power_mw,24.2169
-mme_seq,setup_slack_ns,0.022011
+mme_seq,power_mw,24.2338
+mme_seq,setup_slack_ns,0.004589
 mme_seq,synth_cells,29949
 mme_seq,timed_endpoints,20158
-mme_seq,wire_length_um,236265
+mme_seq,wire_length_um,237813

@@ -489,6 +489,82 @@ the top, because the drops of the levels add. The SRAMs count 4 mW for each
 pads on M9 at a 50 um pitch for each rail, modelled as source points over each
 pad's footprint.
 
+Repair after routing
+--------------------
+
+Hold between ``core_clk`` and ``axi_clk``, and the slew and setup that
+routing leaves, are repaired on the routed database by
+``make flow-LEVEL-eco``. The stage runs ``flow/scripts/eco.tcl`` in rounds,
+each in an OpenROAD session that loads one corner's Liberty only. With both
+corners in one session, ``axi_clk`` takes the slow corner's latency up to its
+gate at the fast corner too, so the flow's constraints leave hold between the
+two clocks out. The rounds time those paths at one corner, as sign-off does.
+
+The slow round repairs slew and capacitance to the flow's margins, and
+setup. The fast round then repairs hold to a margin of ``ECO_HOLD_MARGIN``
+(15 ps unless you give another) and may use the kit's HB delay cells, and at
+the top a second fast round does the same against the shift-mode
+constraints. Each round holds every unchanged cell in place while the new
+and resized cells are legalized. Only the last round routes in detail. It
+destroys every signal wire, routes the block globally and in detail from
+scratch, fills and connects the supplies, writes the result, and only then
+extracts it for its own report: extraction rewrites the wires in memory and
+drops the router's minimum-area patches. Variant eco3 of run r18 was
+written after its extraction, and sign-off then found 2,407 minimum-area
+errors on M2 and 2,206 V1 enclosures that its router had not counted; its
+database held none of the patches that the base variant holds (4,005).
+
+Each round reads parasitics for the nets that it has not changed: the flow's
+own extraction of the source variant, or, with ``ECO_PARASITICS``, sign-off's
+extraction of it (``parasitics/SS.spef`` of a sign-off run on the source),
+which counts the cuts' resistance as sign-off does. The rounds write a flow
+variant of their own, next to a copy of the source's netlist, and the flow's
+final report and GDS steps complete it::
+
+   make flow-mme_top-eco ECO_FROM=base ECO_VARIANT=eco FLOW_CORES=8 \
+     ECO_PARASITICS=$PWD/build/signoff_top_base/parasitics/SS.spef
+
+This gives ``6_final.odb`` and ``6_final.gds`` in
+``build/flow/mme_top/results/asap7/mme_top/eco/``. The base variant is only
+read, so make can still rebuild it.
+
+An earlier form of the stage, with the fast round first and a detailed route
+in each round, was run on the routed bank (variant ``eco_trial``, four
+threads on a shared machine). The bank meets hold, so the margin was 15 ps
+to make the repair act. The figures are the flow's own, from its extraction
+with one corner loaded, and not sign-off's. That run read the constraints
+before the parasitics, which put the base bank's hold at FF at +5.3 ps
+against sign-off's +9.1 ps, because a port's budget counts from a register
+clock pin chosen when the constraints are read. The stage now reads them
+after the parasitics and then gives sign-off's +9.1 ps of hold at FF and
++3.3 ps of setup at SS on the base bank.
+
+============ ============= ============= ========================= ======= ==========
+Round        Setup WNS     Hold WNS      Change                    Router  Time
+             before, after before, after                           markers
+============ ============= ============= ========================= ======= ==========
+Fast (FF)    +189.9,       +5.3,         69 HB4 cells              0       54 minutes
+             +152.9 ps     +11.9 ps
+Slow (SS)    -50.8,        +44.9,        42 buffers (slew), 59     0       60 minutes
+             +23.6 ps      +30.0 ps      cells to a lower Vt
+============ ============= ============= ========================= ======= ==========
+
+The base bank read +3.3 ps of setup at SS in the same way, so the fast
+round's hold buffers cost about 54 ps on the slow corner's worst paths,
+which it cannot see. The slow round won that back, but 56 of its Vt changes
+turned HB4 hold cells into SLVT BUFx4 cells, and the flow's final report of
+the result read +6.0 ps of hold against the base's +10.6 ps. The stage now
+runs the slow round first and keeps the HB cells there as they are, so the
+fast round repairs hold last, and the setup that its hold buffers take at SS
+is judged only by sign-off. A first
+run with a 40 ps margin added 1,160 HB4 cells for 1,420 endpoints. Routing
+only its changed nets took as long as a whole route, stopped on a scan enable pin without an access point (DRT-1231) on a
+net that the round had not touched, and ended at 199 markers after that net
+was routed again, so the stage now routes every net afresh. The final report
+of ``eco_trial`` found every supply connected, and its GDS was written.
+Sign-off has not been run on it, because the bank's sign-off configuration
+names only the base variant.
+
 Verification
 ------------
 

@@ -39,39 +39,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_odb
 remove_fillers
 
-# Read the level's constraints against the built tree
-# Hold exceptions from one clock to another are left out. The flow sets them
-# where both corners share a session (the top's AXI clock gate), and with one
-# corner loaded those paths are timed as sign-off times them.
-set ::clock_tree_built 1
-rename set_false_path set_false_path_of_constraints
-proc set_false_path { args } {
-  set clocks_only [expr { [lsearch -exact $args -hold] >= 0 && [lsearch -exact $args -setup] < 0 }]
-  set names [list]
-  foreach key {-from -to} {
-    set index [lsearch -exact $args $key]
-    if { $index < 0 } {
-      set clocks_only 0
-      continue
-    }
-    foreach object [lindex $args [expr { $index + 1 }]] {
-      if { [catch { sta::object_type $object } type] || $type != "Clock" } {
-        set clocks_only 0
-      } else {
-        lappend names [get_name $object]
-      }
-    }
-  }
-  if { $clocks_only } {
-    puts "ECO: times hold between [join $names { and }], which the constraints leave out"
-    return
-  }
-  set command [linsert $args 0 set_false_path_of_constraints]
-  uplevel 1 $command
-}
-read_sdc $::env(CONSTRAINTS_FILE)
-rename set_false_path ""
-rename set_false_path_of_constraints set_false_path
+# Set the wire parasitics and derates
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -80,7 +48,6 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-set_propagated_clock [all_clocks]
 
 # Route globally and annotate the source's parasitics
 # The resizer updates the global routes of the nets that it changes. With
@@ -97,6 +64,48 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -congestion_report_file $::env(REPORTS_DIR)/${result_stage}_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -placement
 read_spef -corner $round_corner $spef
+
+# Read the level's constraints against the built tree
+# The constraints are read once the parasitics are in, because a port's
+# budget counts from a register clock pin that is chosen by its arrival when
+# they are read. Read before the parasitics, the routed bank's hold at FF
+# came out 5.3 ps, and read after them 9.1 ps, as in its sign-off. Hold
+# exceptions from one clock to another are left out. The flow sets them
+# where both corners share a session (the top's AXI clock gate), and with one
+# corner loaded those paths are timed as sign-off times them.
+proc read_constraints { } {
+  set ::clock_tree_built 1
+  rename set_false_path set_false_path_of_constraints
+  proc set_false_path { args } {
+    set clocks_only [expr { [lsearch -exact $args -hold] >= 0 && [lsearch -exact $args -setup] < 0 }]
+    set names [list]
+    foreach key {-from -to} {
+      set index [lsearch -exact $args $key]
+      if { $index < 0 } {
+        set clocks_only 0
+        continue
+      }
+      foreach object [lindex $args [expr { $index + 1 }]] {
+        if { [catch { sta::object_type $object } type] || $type != "Clock" } {
+          set clocks_only 0
+        } else {
+          lappend names [get_name $object]
+        }
+      }
+    }
+    if { $clocks_only } {
+      puts "ECO: times hold between [join $names { and }], which the constraints leave out"
+      return
+    }
+    set command [linsert $args 0 set_false_path_of_constraints]
+    uplevel 1 $command
+  }
+  read_sdc $::env(CONSTRAINTS_FILE)
+  rename set_false_path ""
+  rename set_false_path_of_constraints set_false_path
+  set_propagated_clock [all_clocks]
+}
+read_constraints
 
 # Report the corner's timing
 proc report_round { label } {
@@ -140,9 +149,11 @@ foreach inst [$block getInsts] {
 
 # Repair at this corner
 # At the fast corner hold repair may use the HB delay cells, which the
-# platform bars. The slow round then repairs the setup that the hold buffers
-# take, without removing buffers, because buffer removal at the slow corner
-# took out 103 of the fast round's hold buffers on a trial of the bank.
+# platform bars. At the slow corner repair removes no buffer and keeps the
+# HB cells as they are, so that the hold buffers stay. On a trial of the
+# bank, buffer removal there took out 103 hold buffers, and setup repair
+# turned 56 HB cells into SLVT BUFx4 cells, which lowered hold at FF from
+# +10.6 ps to +6.0 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Delay named registers' clocks where the round asks for it
@@ -188,6 +199,7 @@ foreach { pattern count } $clock_delays {
 if { $clock_delay_index > 0 } {
   estimate_parasitics -placement
   read_spef -corner $round_corner $spef
+  read_constraints
   report_round "$round_corner with clock delays"
 }
 
@@ -195,8 +207,15 @@ if { $round_corner == "fast" } {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
+  set hold_cells [get_cells -quiet -hierarchical -filter "ref_name =~ HB*" *]
+  if { [llength $hold_cells] > 0 } {
+    set_dont_touch $hold_cells
+  }
   repair_design_helper
   repair_timing_helper -setup -skip_buffer_removal
+  if { [llength $hold_cells] > 0 } {
+    unset_dont_touch $hold_cells
+  }
 }
 
 # Legalize only new and resized cells
@@ -328,11 +347,25 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
 
+# Write the result with the source's constraints, ahead of extraction
+# Extraction rewrites the wires in memory and drops the router's patches
+# (the RECT shapes that meet minimum area): on the routed top, a database
+# written after extract_parasitics had none of the 4,005 patches and 2,407
+# minimum-area errors on M2 at sign-off. The flow's final report reads
+# 6_1_fill.sdc, and only make's finish rule copies it to 6_final.sdc.
+write_db $result_odb
+set source_sdc $source_dir/$source_stage.sdc
+if { ![file exists $source_sdc] && $source_stage == "6_final" } {
+  set source_sdc $source_dir/6_1_fill.sdc
+}
+file copy -force $source_sdc $::env(RESULTS_DIR)/$result_stage.sdc
+
 # Extract the new wiring and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$result_stage.spef
 read_spef -corner $round_corner $::env(RESULTS_DIR)/$result_stage.spef
+read_constraints
 report_round "$round_corner after"
 if { $changed > 0 } {
   puts "ECO $round_corner after: $markers router markers"
@@ -343,13 +376,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Write the result with the source's constraints
-# The flow's final report reads 6_1_fill.sdc, and only make's finish rule
-# copies it to 6_final.sdc.
-write_db $result_odb
-set source_sdc $source_dir/$source_stage.sdc
-if { ![file exists $source_sdc] && $source_stage == "6_final" } {
-  set source_sdc $source_dir/6_1_fill.sdc
-}
-file copy -force $source_sdc $::env(RESULTS_DIR)/$result_stage.sdc
 puts [format "ECO: wrote %s in %.1f minutes" $result_odb [expr { ([clock seconds] - $round_start) / 60.0 }]]

@@ -146,10 +146,13 @@ ECO_PARASITICS ?=
 # before the other core port register's (run r18); two buffers delay it.
 ECO_SHIFT_CONSTRAINTS_mme_top = $(FLOW_SDC_DIR)/mme_top_shift.sdc
 ECO_CLOCK_DELAYS_mme_top = u_control/load_rdata*20* 2
+# Its south ports begin at the east side of bank u_bank2, where scan_in[5],
+# 48 nm from it, kept an M4 spacing marker through every route (run r18).
+ECO_PORT_CLEARANCE_mme_top = 0.5
 flow_variant = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 flow_eco_args = $(call flow_args,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 flow_eco_round = $(call flow_eco_args,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_CLEARANCE="$(ECO_PORT_CLEARANCE_$(1))" \
   ECO_SPEF=$(or $(ECO_PARASITICS),$(call flow_variant,$(1),$(ECO_FROM))/6_final.spef)
 define FLOW_ECO_RULES
 .PHONY: flow-$(1)-eco

@@ -66,9 +66,18 @@ foreach {level file} $parasitics {
 }
 
 # Libraries
+# Sequential Liberty is read through copies whose clock gates pass the clock
+# whatever their enables, as sign-off reads them (flow/scripts/ungated_liberty.tcl).
+source [file join [file dirname [info script]] .. flow scripts ungated_liberty.tcl]
 progress "reading [llength $libraries] Liberty files"
 suppress_msg 1212
 foreach library $libraries {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    if {[catch {ungated_liberty $library $report_dir/liberty_$mode\_$corner} library]} {
+      fail $library
+      finish
+    }
+  }
   read_liberty $library
 }
 
@@ -149,7 +158,37 @@ if {[llength $unannotated]} {
 set ::clock_tree_built 1
 set_cmd_units -time ps -capacitance fF
 progress "reading $sdc_file"
+# Exceptions that end on a partition's pins
+# At the top a partition is a hardened block, whose pins are leaf pins that
+# end paths. Flat, they are hierarchical pins, which end no path, so an
+# exception -to them would reach nothing. Such an exception is set here
+# -through the same pins, which in a flat netlist reaches the paths that
+# end inside the partition behind them.
+rename set_false_path set_false_path_of_sdc
+proc set_false_path {args} {
+    set index [lsearch -exact $args -to]
+    if {$index >= 0} {
+        set targets [lindex $args [expr {$index + 1}]]
+        set hierarchical 0
+        foreach object $targets {
+            if {![catch {sta::object_type $object} type] && $type eq "Pin" && [get_property $object is_hierarchical]} {
+                incr hierarchical
+            }
+        }
+        if {$hierarchical > 0} {
+            if {$hierarchical != [llength $targets]} {
+                fail "an exception -to mixes $hierarchical hierarchical pins with other objects"
+            }
+            set args [lreplace $args $index $index -through]
+            progress "exception -to $hierarchical partition pins set -through them"
+            dict incr ::figures exceptions_through_partition_pins
+        }
+    }
+    uplevel 1 [linsert $args 0 set_false_path_of_sdc]
+}
 read_sdc $sdc_file
+rename set_false_path ""
+rename set_false_path_of_sdc set_false_path
 set_propagated_clock [all_clocks]
 
 # Whole design

@@ -33,6 +33,27 @@ if { ![file exists $source_odb] } {
 }
 puts "ECO: $round_corner corner, $source_variant/$source_stage to $::env(FLOW_VARIANT)/$result_stage"
 
+# Time gated clocks as sign-off does
+# At the top the shift round otherwise saw +5.7 ps of hold where sign-off
+# found -14.1 ps on 51 AXI registers behind the AXI clock gate (variant
+# eco4), and it chose another register as the port budgets' reference.
+source $::env(FLOW_SCRIPTS)/ungated_liberty.tcl
+set liberty_dir $::env(RESULTS_DIR)/eco_liberty
+file mkdir $liberty_dir
+foreach key { SLOW_LIB_FILES FAST_LIB_FILES } {
+  if { ![env_var_exists_and_non_empty $key] } {
+    continue
+  }
+  set files [list]
+  foreach lib $::env($key) {
+    if { [string match *_SEQ_* [file tail $lib]] } {
+      set lib [ungated_liberty $lib $liberty_dir]
+    }
+    lappend files $lib
+  }
+  set ::env($key) $files
+}
+
 # Read the database at one corner
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -175,6 +196,13 @@ foreach { pattern count } $clock_delays {
     if { $pin == "NULL" } {
       continue
     }
+    # A source that an earlier ECO delayed keeps its buffers
+    set clock_driver [[$pin getNet] getFirstOutput]
+    if { $clock_driver != "NULL" && [string match eco_clock_delay_* [[$clock_driver getInst] getName]] } {
+      puts "ECO: [$inst getName] is clocked through earlier delay buffers already"
+      incr matched
+      continue
+    }
     lassign [$inst getLocation] x y
     for { set stage 0 } { $stage < $count } { incr stage } {
       set buffer [odb::dbInst_create $block $clock_delay_master "eco_clock_delay_$clock_delay_index"]
@@ -216,6 +244,13 @@ if { $round_corner == "fast" } {
   if { [llength $hold_cells] > 0 } {
     unset_dont_touch $hold_cells
   }
+}
+
+# Keep ports clear of the blocks' sides where the level asks for it
+# The last round's route, which starts from scratch, then wires them anew.
+if { [eco_setting ECO_PORT_CLEARANCE ""] != "" } {
+  source $::env(FLOW_SCRIPTS)/eco_ports.tcl
+  move_ports_clear $::env(ECO_PORT_CLEARANCE)
 }
 
 # Legalize only new and resized cells

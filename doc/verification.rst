@@ -436,9 +436,27 @@ X. It fails if any control output (``op_ready``, ``rd_valid``,
 It was seen to fail on a copy of the RTL whose read-output registers had no
 reset.
 
+Checks on the layout
+--------------------
+
+Sign-off's gate-level simulation and equivalence have run on every level's
+routed netlist (runs r15, r19 and the top's ECO variants of run r20), and the
+scan shift simulation (``make scan``) flushes a pattern through every chain
+of the routed top with its partitions (8 chains, 9,182 registers).
+
+Flat timing (``make flat-timing``) and the ECO rounds read the kit's
+sequential Liberty through run-time copies whose clock gates pass the clock
+whatever their enables (``flow/scripts/ungated_liberty.tcl``), as sign-off
+times them. The copy stops on a Liberty file without such a clock gate; it
+was seen to do so on the kit's AO library. Before the copies, flat timing
+read +6.1 ps of shift-mode hold at FF on the top's variant eco4, where
+sign-off read -14.1 ps; with them it reads -15.8 ps.
+
+The ECO's port clearance (``flow/scripts/eco_ports.tcl``) stops where it
+finds no free track for a port; it was seen to do so on the routed top with
+a clearance of 100 mm.
+
 Not yet run
 -----------
 
-Gate-level simulation of the sequencer's and the top's netlists (the top's
-netlist has not been built), equivalence, the scan shift simulation and the
-change-order revision's tests.
+The change-order revision's tests.

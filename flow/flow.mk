@@ -175,3 +175,22 @@ flow-$(1)-eco:
 	$$(MAKE) $$(call flow_eco_args,$(1)) do-gds
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_ECO_RULES,$(level))))
+
+# A round that changes no wire (flow/scripts/eco_vt.tcl): drivers of pins
+# over the slew limit at SS take their SLVT twins, judged on the parasitics
+# that ECO_PARASITICS gives (sign-off's extraction of the source variant).
+define FLOW_ECO_VT_RULES
+.PHONY: flow-$(1)-eco-vt
+flow-$(1)-eco-vt:
+	@test "$(ECO_VARIANT)" != base -a "$(ECO_VARIANT)" != "$(ECO_FROM)" || { echo "ECO: ECO_VARIANT must name a new variant"; exit 1; }
+	@test -f "$(ECO_PARASITICS)" || { echo "ECO: ECO_PARASITICS must name sign-off's extraction of $(ECO_FROM)"; exit 1; }
+	rm -rf $(call flow_variant,$(1),$(ECO_VARIANT))
+	mkdir -p $(call flow_variant,$(1),$(ECO_VARIANT))
+	cp -p $(call flow_variant,$(1),$(ECO_FROM))/1_2_yosys.v $(call flow_variant,$(1),$(ECO_VARIANT))/
+	$$(MAKE) $$(call flow_eco_args,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_vt.tcl CORNERS=slow \
+	  ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_PARASITICS) RUN_LOG_NAME_STEM=6_eco_vt run
+	$$(MAKE) $$(call flow_eco_args,$(1)) do-6_report
+	cp $(call flow_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call flow_variant,$(1),$(ECO_VARIANT))/6_final.sdc
+	$$(MAKE) $$(call flow_eco_args,$(1)) do-gds
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_ECO_VT_RULES,$(level))))

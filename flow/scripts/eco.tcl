@@ -38,21 +38,7 @@ puts "ECO: $round_corner corner, $source_variant/$source_stage to $::env(FLOW_VA
 # found -14.1 ps on 51 AXI registers behind the AXI clock gate (variant
 # eco4), and it chose another register as the port budgets' reference.
 source $::env(FLOW_SCRIPTS)/ungated_liberty.tcl
-set liberty_dir $::env(RESULTS_DIR)/eco_liberty
-file mkdir $liberty_dir
-foreach key { SLOW_LIB_FILES FAST_LIB_FILES } {
-  if { ![env_var_exists_and_non_empty $key] } {
-    continue
-  }
-  set files [list]
-  foreach lib $::env($key) {
-    if { [string match *_SEQ_* [file tail $lib]] } {
-      set lib [ungated_liberty $lib $liberty_dir]
-    }
-    lappend files $lib
-  }
-  set ::env($key) $files
-}
+ungate_liberty_lists $::env(RESULTS_DIR)/eco_liberty
 
 # Read the database at one corner
 source_env_var_if_exists PLATFORM_TCL

@@ -40,3 +40,21 @@ proc ungated_liberty { lib dir } {
   puts "ungated_liberty: $removed gated clock arcs made unconditional in [file tail $copy]"
   return $copy
 }
+
+# Point the flow's slow and fast Liberty lists at such copies of their
+# sequential files, written into dir
+proc ungate_liberty_lists { dir } {
+  foreach key { SLOW_LIB_FILES FAST_LIB_FILES } {
+    if { ![info exists ::env($key)] || $::env($key) == "" } {
+      continue
+    }
+    set files [list]
+    foreach lib $::env($key) {
+      if { [string match *_SEQ_* [file tail $lib]] } {
+        set lib [ungated_liberty $lib $dir]
+      }
+      lappend files $lib
+    }
+    set ::env($key) $files
+  }
+}

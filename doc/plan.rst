@@ -528,6 +528,27 @@ This gives ``6_final.odb`` and ``6_final.gds`` in
 ``build/flow/mme_top/results/asap7/mme_top/eco/``. The base variant is only
 read, so make can still rebuild it.
 
+Every round reads the kit's sequential Liberty through run-time copies
+whose clock gates pass the clock whatever their enables
+(``flow/scripts/ungated_liberty.tcl``). The kit's ICG model passes a rising
+edge only "when" ENA or SE is high, so with the test enable held at 1 in
+shift mode OpenSTA left every gated register untimed, and the ports'
+budgets took another reference register than sign-off's. At the top the
+rounds also move port pins that stand within ``ECO_PORT_CLEARANCE``
+(0.5 um) of a hardened block's side along the die's edge to the nearest
+free track (``flow/scripts/eco_ports.tcl``), and the clock delays that the
+slow round makes are not made twice.
+
+A route from scratch moves long nets' coupling, so the last route can leave
+a pin over the slew limit that no round saw. ``make flow-LEVEL-eco-vt``
+mends that without a wire: on sign-off's extraction of the routed variant,
+each violating pin's driver takes the SLVT cell of the same outline and
+pins (``flow/scripts/eco_vt.tcl``), and the round stops if a pin stays over
+the limit or a driver has no such twin. The sequencer's final stage does
+the same for one named clock leaf buffer (``CLOCK_LEAF_SLVT``). Run r20
+(record *Closure of the sequencer and the top*) took the top through four
+such variants, eco4 to eco7.
+
 An earlier form of the stage, with the fast round first and a detailed route
 in each round, was run on the routed bank (variant ``eco_trial``, four
 threads on a shared machine). The bank meets hold, so the margin was 15 ps

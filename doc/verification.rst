@@ -454,7 +454,10 @@ sign-off read -14.1 ps; with them it reads -15.8 ps.
 
 The ECO's port clearance (``flow/scripts/eco_ports.tcl``) stops where it
 finds no free track for a port; it was seen to do so on the routed top with
-a clearance of 100 mm.
+a clearance of 100 mm. The no-route slew round (``flow/scripts/eco_vt.tcl``)
+stops where a pin's driver has no SLVT twin or a pin stays over the limit;
+it was seen to stop on the top's variant eco6 with the slew limit lowered
+to 100 ps, where a pin's driver was the sequencer partition.
 
 Not yet run
 -----------

@@ -60,10 +60,17 @@ r18   b9a1a79   mme_top   partial    -152.2    -1,234    -104.8   0        1    
 r18   9c62379   mme_top   ECO eco3,  +0.0      0         -13.5    0        1     n/a        Rebuild from the
 eco3  and this            signoff    (passes)                     (shift)           (rules              committed flow
       commit                                                                        fail)
+r19   1637262   mme_seq   final      +4.6      0         +10.8    0        0     n/a        Closure of the
+                          stage,                                                            sequencer and the top
+                          signoff
+r20   598b1b2   mme_top   ECO eco4,  +0.0      0         -14.1    0        1     n/a        Closure of the
+eco4                      signoff    (passes)                     (shift)                   sequencer and the top
+r20   e7e7b04   mme_top   ECO eco7,  +3.7      0         +15.4    0        0     n/a        Closure of the
+eco7                      signoff                                                           sequencer and the top
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13 and r14 are sign-off's own (extracted parasitics, both modes, all
+r7, r9, r11, r13, r14, r19 and r20 are sign-off's own (extracted parasitics, both modes, all
 corners), and their DRC column gives the router's markers (the DRC deck
 passed on runs r7 and r9). Run t1's slack is the flow's after the tree, on
 the sequencer's pre-route view.
@@ -72,8 +79,9 @@ The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the
 bank*, *First routed bank*, *First detailed route of the sequencer*, *First
 whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
-of the top's clock tree and global route*, *First routed top* and *Rebuild
-from the committed flow*. The picture
-``mme_top_route.png`` shows the routed top of run r18 (ECO variant eco3). The other pictures in
+of the top's clock tree and global route*, *First routed top*, *Rebuild
+from the committed flow* and *Closure of the sequencer and the top*. The
+picture ``mme_top_route.png`` shows the routed top of run r20 (ECO variant
+eco7). The other pictures in
 this folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

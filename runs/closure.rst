@@ -179,3 +179,22 @@ The project's own checks on eco7:
   (return). These stay in the pending list. Flat timing now sets the
   functional exception to the partitions' scan inputs through those pins,
   which removed the -208 ps of latch-to-bank scan paths that eco3 showed.
+
+The chain as one target
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-closure TOP_CHAIN="c4 c5 c6 c7"`` (commit 046a1ac) ran the
+whole chain again from run r18's base with the committed stage: the first
+round already moved the five ports and repaired the shift-mode hold that
+sign-off sees (-14.7 ps on 59 endpoints before it), the three routed rounds
+ended at 0 router markers, and the last round found the same pin as eco6,
+``u_axi_slave/_0709_/Y`` at 339.8 ps, and took it to 234.5 ps. The third
+round's slow corner read -1.0 ps of setup on port rd_ready into the
+sequencer, which repair could not mend; sign-off of the end result read
++5.1 ps there. The chain took 1 hour 50 minutes on 8 threads.
+
+``signoff run signoff/mme_top.toml -D variant=c7 -j 10 --out
+build/signoff_top_c7``: **SIGNOFF PASS** (30 checks, its figures within the
+recorded tolerances of eco7's row): setup +5.1 ps at SS, hold +12.2 ps at
+FF, clock slew 47.3 ps, port-register skew 53.1 ps, IR drop 1.93%, DRC on
+156 of 780 windows and LVS pass.

@@ -81,6 +81,8 @@ Closed:
   dropped the router's minimum-area patches in variant eco3), time gated
   clocks as sign-off does, move five south ports clear of bank u_bank2, and
   a last round without new wires gives one long net's driver its SLVT twin.
+  `make top-closure` runs that chain from the routed base; run once as one
+  target (variants c4 to c7), it also ended in SIGNOFF PASS.
 - Scan shift simulation through all eight chains of the routed top (run
   r20, 9,182 registers), the four-state check (`make xcheck`), and the
   floorplan and scan check of every level.
@@ -92,9 +94,6 @@ Open:
   rd_ready into the sequencer, shift SS hold -10.2 ps on two input paths
   into the sequencer, whose flat port budgets count from registers inside
   the partition. Sign-off on the partitions' views passes these paths.
-- The top's record needs a clean rebuild of its ECO chain (eco4 to eco7,
-  four rounds from run r18's base) to be shown reproducible; each round
-  is scripted and its command is in the run record.
 - A stop lands at the fetch's next program wrap, which can be one or more
   passes after the pass being issued, so the cluster must go on sending
   operands until BUSY falls (design review S3).

@@ -242,7 +242,7 @@ zero and ignore writes. Byte strobes apply to every writable register.
 Address      Name            Access Function
 ============ =============== ====== =========================================
 0x0000       CTRL            RW     [0] RUN: 1 starts the engine; 0 stops it
-                                    at the end of the emulation cycle
+                                    at the end of the pass being issued
 0x0004       STATUS          RO     [0] BUSY: the engine is fetching or holds
                                     operations not yet issued
 0x0008       LENGTH          RW     [10:0] operations in the program, 1 to
@@ -283,47 +283,51 @@ can execute at the edge after the answer.
 Start and stop
 ~~~~~~~~~~~~~~
 
-The sequencer's fetch sees RUN one cycle after CTRL. If ``bvalid`` rises at
-the ``axi_clk`` edge that begins core cycle b for a write to CTRL, the fetch
-sees the new RUN from cycle b+1. The fetch looks at RUN at two points only:
+The sequencer sees RUN one cycle after CTRL. If ``bvalid`` rises at the
+``axi_clk`` edge that begins core cycle b for a write to CTRL, the fetch sees
+the new RUN from cycle b+1 and the issue stage from cycle b+2.
 
-- At a program wrap. The wrap cycle W is the cycle in which the fetch reads
-  the group that holds program entry L-1, where L is LENGTH. If the fetch sees
-  RUN set in cycle W, it goes on with entry 0, in the same group when the group
-  has room, and the next pass follows without a gap. If it sees RUN clear in
-  cycle W, the group ends with entry L-1 and the fetch is idle from cycle W+1.
-- While it is idle. The fetch is idle after a core reset and after it stopped
-  at a wrap. In the first cycle S in which the fetch is idle and sees RUN set,
-  it starts again at program entry 0. This is a start. A start and a wrap
-  are the only ways in which the fetch goes back to entry 0.
+The fetch is idle after a core reset and after a stop. In the first cycle S in
+which the fetch is idle and sees RUN set, it starts at program entry 0. This
+is a start. While it runs, the fetch goes from entry L-1 (L is LENGTH) to
+entry 0 without a gap, in the same group when the group has room, whatever
+RUN is. A start and this wrap are the only ways in which the fetch goes back
+to entry 0. From cycle S the fetch reads under its normal rule
+(*Design-memory engine specification*, section Fetch), so its first group is
+read in cycle S, and without stalls operation 0 issues in cycle S+4 and shows
+on ``trc_issue`` in cycle S+5.
 
-Clearing RUN therefore stops the fetch at the next wrap, so the emulation
-cycle in progress is completed. Every operation of that cycle issues with its
-own operand, and the fetch, decode and pre-issue queues are empty once BUSY
-falls. BUSY falls in the cycle after the last fetched operation issues.
+The stop is decided at issue. A pass ends with the operation of entry L-1. In
+each cycle C in which the issue stage issues that operation, it looks at RUN.
+If it sees RUN clear, the stop lands after that operation:
 
-Setting RUN again before the fetch reaches the wrap cancels the stop. If a
-write clears RUN with ``bvalid`` rising in cycle b1, a later write sets it with
-``bvalid`` rising in cycle b2, and no wrap cycle W lies in cycles b1+1 to b2,
-the fetch sees RUN set at its next wrap. It goes on with the pass in progress
-and into the next pass, and every port behaves in every cycle as if RUN had
-not been cleared. Only a read of CTRL shows RUN as written. BUSY stays 1, so
-the engine is not stopped at any time, and LENGTH, PROGRAM and DESC accesses in
-between answer SLVERR.
+- No later operation issues in cycle C. When entry L-1 issues on lane 0, lane
+  1 issues nothing in that cycle.
+- The operations fetched beyond that pass are discarded from the fetch,
+  decode and pre-issue queues at the end of cycle C. None of them has an
+  operand, so the pairing of operations and operands is not changed.
+- The fetch is idle and BUSY is 0 from cycle C+1. The reads of the pass have
+  left the issue stage by then and return on ``rd_data`` as usual.
 
-Setting RUN after the fetch stopped at a wrap is a start, also while BUSY is
-still 1 because operations of the stopped pass are waiting to issue. A start
-discards nothing. The operations that were fetched and have not issued stay in
-the fetch, decode and pre-issue queues and issue first, in port order, each
-with its own operand. The operations of the new pass follow them. From cycle S
-the fetch reads under its normal rule (*Design-memory engine specification*,
-section Fetch), so its first group is read in cycle S unless the fetch queue
-has no room then.
+If the issue stage sees RUN set in cycle C, the next pass goes on without a
+gap. So RUN cleared with ``bvalid`` rising in cycle b stops the engine after
+the first operation of entry L-1 that issues in cycle b+2 or later. A clear
+that the issue stage first sees in the cycle in which entry L-1 issues stops
+the engine after that pass. A clear that it first sees one cycle later lets
+the whole next pass issue, each operation with its own operand, and the stop
+lands at that pass's end. Counted from a start, the engine therefore takes
+exactly a whole number of passes of operands, and the first operation after
+the next start is entry 0 with the next operand in stream order.
 
-A start from a stopped engine finds the queues empty. If ``bvalid`` rises at
-the edge that begins cycle b for the write that sets RUN, S = b+1, the first
-program group is read in cycle S, and without stalls operation 0 issues in
-cycle S+4 and shows on ``trc_issue`` in cycle S+5.
+Setting RUN again before the stop lands cancels it. If a later write sets RUN
+with ``bvalid`` rising in cycle b2, and no operation of entry L-1 issues in
+cycles b+2 to b2+1, every port behaves in every cycle as if RUN had not been
+cleared. Only a read of CTRL shows RUN as written. BUSY stays 1, and LENGTH,
+PROGRAM and DESC accesses in between answer SLVERR.
+
+A start always finds the fetch, decode and pre-issue queues empty, because
+the fetch goes idle only at a stop. The earliest start after a stop in cycle C
+is S = C+1.
 
 The operand queue is not emptied by a stop. Operands that were accepted and
 belong to later emulation cycles stay in the queue through the stop and the
@@ -463,10 +467,15 @@ was accepted and before it        the reset ends.
 executed
 Stop and start with operands of   The operands stay queued and go to the
 a later pass accepted             first operations after the start.
-RUN cleared and set again before  The stop is cancelled. The fetch goes on
-the fetch reaches the wrap        with the pass in progress and the next.
-RUN set after the fetch stopped   A start at entry 0. The operations already
-at the wrap, while BUSY is 1      fetched issue first, in order.
+RUN cleared and set again before  The stop is cancelled. The engine goes on
+the last operation of a pass      with the pass in progress and the next.
+issues
+RUN first seen clear at issue in  The engine stops after that operation.
+the cycle of entry L-1            Lane 1 issues nothing in that cycle.
+RUN first seen clear at issue one The whole next pass issues, and the engine
+cycle after entry L-1             stops at its end.
+Operations fetched beyond the     Discarded. They had no operand, so the next
+stopping pass                     start takes the next operand in order.
 Beat of one operand               It adds one operand. The next beat's
                                   lower operand follows it in port order.
 Write entry with bit 10 set       No effect. No slot carries the flag.

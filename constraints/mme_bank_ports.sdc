@@ -2,9 +2,17 @@
 
 # Hops to the sequencer and the top
 set outside [at_mean_arrival $port_clock]
-set hop_inputs [get_ports -filter "direction == input" {rst_n in0_* in1_*}]
+set hop_inputs [get_ports -filter "direction == input" {in0_* in1_*}]
 set hop_outputs [get_ports -filter "direction == output" ret*]
 set_input_delay {*}$outside -max 778 $hop_inputs
 set_input_delay {*}$outside -min 0 $hop_inputs
 set_output_delay {*}$outside -max 778 $hop_outputs
 set_output_delay {*}$outside -min 0 $hop_outputs
+
+# Core reset from the top's reset register
+# The top's register and its buffered hop to each partition take at least
+# 50 ps at FF, and the top's own hold check holds it to that. With a minimum
+# of 0 the bank padded its reset input with a 284 ps hold buffer, which cost
+# the reset 16 ps of setup across the hierarchy.
+set_input_delay {*}$outside -max 778 [get_ports rst_n]
+set_input_delay {*}$outside -min 50 [get_ports rst_n]

@@ -14,5 +14,5 @@ source $constraint_dir/derate.sdc
 source /opt/signoff/sdc.tcl
 set port_clock core_clk
 set test_clock core_clk
-source $constraint_dir/mme_seq_ports.sdc
 source $constraint_dir/test_ports.sdc
+source $constraint_dir/mme_seq_ports.sdc

@@ -20,5 +20,5 @@ source $constraint_dir/derate.sdc
 source /opt/signoff/sdc.tcl
 set port_clock scan_clk
 set test_clock scan_clk
-source $constraint_dir/mme_seq_ports.sdc
 source $constraint_dir/test_ports.sdc
+source $constraint_dir/mme_seq_ports.sdc

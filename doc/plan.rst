@@ -544,8 +544,12 @@ a pin over the slew limit that no round saw. ``make flow-LEVEL-eco-vt``
 mends that without a wire: on sign-off's extraction of the routed variant,
 each violating pin's driver takes the SLVT cell of the same outline and
 pins (``flow/scripts/eco_vt.tcl``), and the round stops if a pin stays over
-the limit or a driver has no such twin. The sequencer's final stage does
-the same for one named clock leaf buffer (``CLOCK_LEAF_SLVT``). Run r20
+the limit or a driver has no such twin. Every level's final stage does
+the same for clock pins (``flow/scripts/clock_slew_vt.tcl``): a session of
+its own extracts the routed database at the typical corner, and each clock
+pin over ``CLOCK_SLEW_BAR`` (57 ps, 3 ps inside sign-off's limit) has its
+driver swapped. On run r17's routed sequencer it found the one pin that
+sign-off had reported, ``u_rdq/has_word_q[6]`` at 61.9 ps. Run r20
 (record *Closure of the sequencer and the top*) took the top through four
 such variants, eco4 to eco7.
 

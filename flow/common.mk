@@ -69,3 +69,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export MIN_ROUTING_LAYER = M2
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+
+# Final stage
+# Drivers of clock pins over 57 ps of slew at the typical corner take their
+# SLVT twins, 3 ps inside sign-off's limit of 60 ps.
+export CLOCK_SLEW_BAR = 57
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/clock_slew_vt.tcl

@@ -23,9 +23,14 @@ load_ff = 4
 
 # Hops to the sequencer and the top
 [[timing.port]]
-name = ["rst_n", "in0_*", "in1_*", "ret*"]
+name = ["in0_*", "in1_*", "ret*"]
 input_ns = [0.0, 0.778]
 output_ns = [0.0, 0.778]
+
+# Core reset from the top's reset register
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.05, 0.778]
 
 # Scan ports from the top
 [[timing.port]]

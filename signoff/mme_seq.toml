@@ -23,9 +23,14 @@ load_ff = 4
 
 # Hops to the top and the banks
 [[timing.port]]
-name = ["rst_n", "hold", "run", "busy", "ld_*", "bc_*", "ret_*"]
+name = ["hold", "run", "busy", "ld_*", "bc_*", "ret_*"]
 input_ns = [0.0, 0.778]
 output_ns = [0.0, 0.778]
+
+# Core reset from the top's reset register
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.05, 0.778]
 
 # Streams and trace, passed straight to the top ports
 [[timing.port]]
@@ -38,6 +43,16 @@ output_ns = [0.0, 0.54]
 name = ["scan_*", "test_mode"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Unregistered read ready and scan inputs, held 20 ps beyond the budget
+# for timing across the hierarchy
+[[timing.port]]
+name = ["rd_ready"]
+input_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [-0.02, 0.5]
 
 # SRAMs, with the project's own models
 [[macro]]

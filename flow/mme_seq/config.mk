@@ -21,13 +21,6 @@ export SPARE_ANCHORS = u_issue/* u_rdq/*
 # Routing
 export MAX_ROUTING_LAYER = M6
 
-# Clock leaf buffers that take their SLVT twin on the routed database
-# In run r17, u_rdq/has_word_q[6], 30 um from its leaf buffer, read 61.9 ps
-# of clock slew at TT against the limit of 60. The twin of the same outline
-# reads 58.3 ps there with sign-off's extraction, and changes no wire.
-export CLOCK_LEAF_SLVT = clkbuf_leaf_37_clk_regs
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/clock_leaf_vt.tcl
-
 # Spread pins for access on M2 and M3
 # The first detailed route stopped at 1,011 markers, mostly spacing and
 # end-of-line rules on M2 and M3 next to cell pins.

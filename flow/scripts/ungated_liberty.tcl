@@ -41,10 +41,10 @@ proc ungated_liberty { lib dir } {
   return $copy
 }
 
-# Point the flow's slow and fast Liberty lists at such copies of their
+# Point the flow's Liberty lists of every corner at such copies of their
 # sequential files, written into dir
 proc ungate_liberty_lists { dir } {
-  foreach key { SLOW_LIB_FILES FAST_LIB_FILES } {
+  foreach key { SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES } {
     if { ![info exists ::env($key)] || $::env($key) == "" } {
       continue
     }

@@ -112,12 +112,13 @@ project's sign-off. `make model` also needs rumur (`apt-get install rumur`).
 
 The test command is:
 
-    make ci
+    make -j 3 --output-sync=target ci
 
 It runs the sign-off checks of the lock, the design description, the bench,
 its coverage and its mutants, the four-state check, `signoff run --early` on
 every level, the sequencer's flow through placement and the floorplan and
-scan check.
+scan check. The bench and the sequencer's flow run side by side, four cores
+each.
 
 Other targets:
 

@@ -57,8 +57,8 @@ Run                           Covers
                               starvation; 20 stops and starts of a program of
                               47 with the operand queue full while stopped;
                               a stop with the last six operands held back,
-                              with BUSY read and a LENGTH write tried after
-                              the fetch has stopped
+                              with BUSY read and a LENGTH write tried while
+                              the pass waits for them
 ``test=core_reset``           Core reset while running and while stopped,
                               transfers offered around assertion and release,
                               restart without reloading the program, and a
@@ -84,14 +84,26 @@ Run                           Covers
                               200 cycles fails the run as a deadlock.
 ``test=programs``             RUN cleared after operations 0 to 3 of a
                               program of eight have issued, with operands of
-                              later passes queued; a new program loaded and
-                              started while its operands wait in the queue.
+                              later passes queued. The stop must land at the
+                              end of the first pass whose entry 7 issues two
+                              or more cycles after ``bvalid`` of the clear.
+                              A new program is loaded and started while its
+                              operands wait in the queue.
                               Then the end-of-cycle flag: a read followed by
                               20 writes, the same with bit 10 also on four
                               writes, and a program of writes only, which
                               must send no read beat. Then RUN is cleared
-                              and set again in a program of 101, as
+                              and set again in a program of 101, and the
+                              stop cases of ``test=stops`` follow, as
                               described below.
+``test=stops`` (inside        RUN first seen clear at issue in the cycle of
+``test=programs``)            every entry of a pass, for program lengths 1,
+                              2, 3 and 8, and at entries 0, 1,022, 1,023 and
+                              three random ones for 1,024, each on lane 0;
+                              also in the cycle after entry L-1 issues.
+                              STATUS is read in a loop around each stop, and
+                              the next pass after a restart must begin at
+                              entry 0, as described below.
 ``test=reset_access``         Core reset swept over 12 cycles around a
                               PROGRAM write, then a PROGRAM read, while
                               stopped. Each access must be answered OKAY at
@@ -102,33 +114,71 @@ Run                           Covers
                               answer missing for 300 cycles fails the run.
 ============================= ===============================================
 
-``test=programs`` ends by clearing RUN and setting it again 37 times in a
-program of 101 operations, each time with a CTRL write and checked cycle by
-cycle against the model like every other run. A pass of 101 takes an odd
-number of cycles, so the restarts meet the AXI edges in both phases. The
-bench classifies what the fetch makes of each restart and prints it with
-its distance from the wrap, and the run prints the counts at its end.
+Every stop that the bench makes is checked at the ports. From ``bvalid`` of
+the clear in cycle b and the issue cycles on ``trc_issue``, the bench finds
+the first operation of entry L-1 that issues in cycle b+2 or later, and the
+operations issued must end exactly there.
 
-- RUN is set again at once after the clear, which is issued at five points
-  across a pass, at every entry from 64 to 89, and once late enough for the
-  fetch to see the clear in the next pass. The fetch sees RUN set again
-  from 40 cycles before the wrap down to the wrap cycle itself, where the
-  stop is cancelled, and from 1 to 8 cycles after the wrap, where the fetch
-  has stopped and a start finds the stopped pass still draining or, at 8
-  cycles, drained. The run fails unless both sides of the boundary at the
-  wrap cycle are reached.
+``test=programs`` ends by clearing RUN and setting it again in a program of
+101 operations, each time with a CTRL write and checked cycle by cycle
+against the model like every other run. A pass of 101 takes an odd number
+of cycles, so the restarts meet the AXI edges in both phases. The bench
+classifies what the issue stage makes of each restart and prints it with
+its distance from the last issue of the pass, and the run prints the counts
+at its end.
+
+- RUN is set again at once after the clear, which is issued with the issue
+  stage at five points across a pass and at every entry from 64 to 95. The
+  stop is cancelled when the issue stage sees RUN set again no later than
+  the cycle in which entry 100 issues. Otherwise the engine stops after
+  entry 100 and starts again from idle. The run fails unless it reaches
+  RUN seen set in the cycle of entry 100 (cancelled) and in the cycle after
+  it (stopped).
 - CTRL, STATUS and a LENGTH write come between the clear and the set. CTRL
   must read 0, STATUS must read BUSY 1 and the LENGTH write must be answered
   SLVERR, and the stop must be cancelled.
-- The stopped pass is held, once by ``rd_ready`` low from 20 entries before
-  the wrap and once by holding back its last six operands, and RUN is set 10
-  or 20 cycles after the wrap. Each must be a start with operations queued.
+- The pass is held before its last entry while RUN is clear, once by
+  ``rd_ready`` low from 45 entries before its end and once by holding back
+  its last six operands. STATUS must read BUSY 1, and RUN set 40 cycles
+  later must cancel the stop.
 - RUN is set once the engine is stopped, with the operands of the next pass
   queued. Each must be a start from idle.
 
 At the end every pass must be whole. The operations issued, counted from
 ``trc_issue``, must make whole passes of 101, and the link must carry three
 end-of-cycle flags per pass.
+
+``test=stops`` aims each clear at one issue cycle. It first measures, at the
+ports, the cycles from a CTRL write queued at an ``axi_clk`` edge to its
+``bvalid``, and from the release of a held operand to the issue of its
+operation. For each case it holds the operands from an operation of the
+chosen entry until the issue stage waits for it, then queues the clear and
+releases the operands so that this operation issues on lane 0 in cycle
+b+2. A case that misses its cycle fails. The cases are:
+
+============ ================================================================
+Length       RUN first seen clear as these entries issue on lane 0
+============ ================================================================
+1            0, and 0 one cycle after an issue of entry 0 on both lanes
+2            0 and 1, and 1 and 0 one cycle after entries 0 and 1 issued
+3            0 to 2, and the same one cycle after entries 1 and 2 or 2 and 0
+8            0 to 7, and the same one cycle after entries 6 and 7 or 7 and 0
+1,024        0, 1,022, 1,023 and three random entries, and 0 one cycle after
+             entries 1,022 and 1,023
+============ ================================================================
+
+Each case checks that the operations issued end exactly after the first
+issue of entry L-1 from cycle b+2, that lane 1 issues nothing beside a
+stopping entry L-1 on lane 0, and that ``trc_issue`` stays 0 until the
+restart. STATUS is read in a loop from about 48 operations before the end of
+the pass. A read answered with ``rvalid`` rising in cycle r shows BUSY of
+cycle r-1, which must be 1 up to the cycle of the stop and 0 after it.
+STATUS answers only at ``axi_clk`` edges, so a read shows every other core
+cycle, and each case starts its reads in another phase. The run fails
+unless some read shows one of the two cycles up to a stop and some one of
+the two cycles after one. RUN is then set again, and every read of the next pass must
+carry the memory id and end flag of entries 0 onwards, while the model
+checks its data, which depends on the operand that it takes.
 
 The supersede cases of ``test=hazards`` take sub-bank k of two bank
 partitions, one word on lane 0 and one on lane 1. Both words get a narrow
@@ -175,7 +225,7 @@ the four-state check reports ``ERROR cycle 9: AXI output high in AXI reset
 Results
 ~~~~~~~
 
-Results on the current sources, from ``signoff run --only
+Results on the sources before the stop at issue, from ``signoff run --only
 design,bench,coverage``: all twelve runs pass, in 1.4 s of simulation
 together. The workload gives 2,000 operations per 1,000 cycles and a read
 latency of 7 cycles. Coverage is 100% of lines (658) and branches (284).
@@ -191,21 +241,20 @@ Run                           Figures
 ============================= ===============================================
 ``test=dependent``            40 passes with 46 beats of one operand. The
                               counter chain is intact.
-``test=programs``             RUN is cleared after 5 operations with 15
-                              operands queued. The program of eight stops
-                              after 40 operations, at the wrap of the pass
-                              that the fetch had reached, and operation 0 of
-                              the new program takes operand 40, with 20
-                              operands queued at the start. Every read of
-                              both flag programs carries the flag, and the
-                              program of writes only sends no read beat.
-``test=programs`` restarts    Of 37 restarts, 16 cancel the stop (the
-                              nearest with RUN seen set in the wrap cycle),
-                              15 start while the stopped pass drains (the
-                              nearest in the cycle after the wrap) and 6
-                              start from idle, with 15 to 20 operands
-                              queued. The run issues 41 whole passes with
-                              123 end flags.
+``test=programs``             With the stop at issue: RUN is cleared with
+                              5 operations issued and 15 operands queued,
+                              and the program of eight stops after 24, at
+                              the end of the pass whose entry 7 issues two
+                              cycles after ``bvalid``. Every read of both
+                              flag programs carries the flag (9 of 9), and
+                              the program of writes only sends no read
+                              beat. The restarts give 25 cancelled stops
+                              and 18 starts after a stop, 5,555 operations
+                              in 55 whole passes of 101.
+``test=stops``                28 cases, each stopping exactly after its pass
+                              (run inside ``test=programs``). 94 STATUS
+                              reads, 15 showing one of the two cycles up to
+                              a stop and 1 one of the two after it.
 ``test=reset_access``         For writes and for reads alike, 2 accesses
                               executed as the readys fell, 3 before, 2 were
                               held through the reset and 5 accepted after it.
@@ -217,10 +266,20 @@ Run                           Figures
 ``test=random``               468 and 388 beats of one operand
 ============================= ===============================================
 
-Note that a stop takes effect at the fetch's wrap, and the fetch runs ahead
-of issue. With a short program the engine therefore completes several passes
-after the one that was issuing when RUN was cleared, and the cluster must
-supply their operands.
+The stop was specified at first at the fetch's wrap, and the fetch runs
+ahead of issue, so with a short program the engine completed several passes
+after the one that was issuing when RUN was cleared. The specification now
+decides the stop at issue. On the RTL that stops at the fetch's wrap, with
+the model and bench of the new rule, ``test=stops`` fails at its first case,
+a program of eight with RUN first seen clear as entry 0 issues. The model
+stops after operation 120 and the RTL goes on issuing (``ERROR cycle 13251:
+trc_issue 11, model 00 (operation 120, pre-issue queue 0)``).
+``test=programs`` fails in its first stop in the same way (``ERROR cycle
+941: trc_issue 11, model 00 (operation 24, pre-issue queue 0)``).
+Every other run except ``test=backpressure`` fails there too, at the
+first stop whose end differs. ``test=axi`` fails where entry L-1 issues on
+lane 0 with RUN clear and the RTL issues lane 1 beside it (``trc_issue 11,
+model 01``). On the RTL that stops at issue, all twelve runs pass.
 
 The RTL before one-operand beats and the longer core reset fails
 ``test=dependent`` at the first beat of one operand (``trc_issue 11, model

@@ -21,9 +21,12 @@ module mme_ref;
 
   // Run control
   bit run_seq;
+  bit run_issue;
   bit fetch_active;
   int fetch_pointer;
   int fetched_total;
+  int start_op;
+  bit stop_landed;
 
   // Fetched entries by operation index, for the operand generator
   logic [31:0] fetched_entry [0:255];
@@ -127,9 +130,12 @@ module mme_ref;
   // Clear the state that a core reset clears
   task automatic clear_core();
     run_seq = 0;
+    run_issue = 0;
     fetch_active = 0;
     fetch_pointer = 0;
     fetched_total = 0;
+    start_op = 0;
+    stop_landed = 0;
     flight_count = 0;
     fq_count = 0;
     operands_taken = 0;
@@ -286,6 +292,15 @@ module mme_ref;
     return 0;
   endfunction
 
+  // Operation index just past the end of the pass that holds operation `index`
+  function automatic int pass_end(input int index);
+    return start_op + ((index - start_op) / length + 1) * length;
+  endfunction
+
+  function automatic bit last_of_pass(input int index);
+    return (index - start_op) % length == length - 1;
+  endfunction
+
   function automatic bit sub_busy(input logic [4:0] sub);
     for (int i = 0; i < rmw_count_2; i++) begin
       if (rmw_word_2[i][4:0] == sub) begin
@@ -319,7 +334,7 @@ module mme_ref;
     int group_count;
     logic [31:0] group_entry [0:3];
     int group_op [0:3];
-    bit stop_fetch;
+    bit stop;
     bit next_ready;
     int unread;
 
@@ -339,7 +354,10 @@ module mme_ref;
     end else begin
       count_starved++;
     end
-    if (issue[0] && pq_count > 1) begin
+
+    // Stop after entry L-1 on lane 0 when the issue stage sees RUN clear
+    stop = issue[0] && !run_issue && last_of_pass(pq_op[0]);
+    if (issue[0] && !stop && pq_count > 1) begin
       issue[1] = !sub_busy(pq_word[1][4:0])
               && (pq_word[1][4:0] != pq_word[0][4:0])
               && (!is_read[1] || rrq_free - (is_read[0] ? 1 : 0) >= 1);
@@ -347,14 +365,17 @@ module mme_ref;
         count_pair_stall++;
       end
     end
+    if (issue[1] && !run_issue && last_of_pass(pq_op[1])) begin
+      stop = 1;
+    end
     issued = (issue[0] ? 1 : 0) + (issue[1] ? 1 : 0);
 
-    // Record why IR0 and IR1 waited, leaving out an IR1 held behind IR0
+    // Record why IR0 and IR1 waited, leaving out an IR1 held behind IR0 or discarded by a stop
     for (int i = 0; i < 2; i++) begin
       waited_op[i] = -1;
       waited_busy[i] = 0;
       waited_pair[i] = 0;
-      if (pq_count > i && !issue[i] && (i == 0 || issue[0])) begin
+      if (pq_count > i && !issue[i] && (i == 0 || (issue[0] && !stop))) begin
         waited_op[i] = pq_op[i];
         waited_pair[i] = (i == 1) && (pq_word[1][4:0] == pq_word[0][4:0]);
         waited_busy[i] = !waited_pair[i] && sub_busy(pq_word[i][4:0]);
@@ -448,17 +469,18 @@ module mme_ref;
       k = 0;
     end
 
-    // Fetch, which starts at entry 0 only from idle, and keeps what is queued
+    // Fetch, which starts at entry 0 only from idle
     start = run_seq && !fetch_active;
     if (start) begin
       if (fq_count != 0 || flight_count != 0 || decode_count != 0 || pq_count != 0) begin
-        $display("model: cycle %0d, start with operations of the stopped pass still queued", cycle);
+        $display("MODEL ERROR cycle %0d: start with operations of the stopped pass still queued", cycle);
+        count_model_error++;
       end
       fetch_active = 1;
       fetch_pointer = 0;
+      start_op = fetched_total;
     end
     group_count = 0;
-    stop_fetch = 0;
     if (fetch_active && fq_count + flight_count <= 8) begin
       int last;
       bit reached;
@@ -474,7 +496,7 @@ module mme_ref;
       end
       if (!reached) begin
         fetch_pointer = last + 1;
-      end else if (run_seq) begin
+      end else begin
         int head;
         head = 0;
         while (group_count < 4) begin
@@ -483,8 +505,6 @@ module mme_ref;
           head++;
         end
         fetch_pointer = head % length;
-      end else begin
-        stop_fetch = 1;
       end
       for (int i = 0; i < group_count; i++) begin
         group_op[i] = fetched_total;
@@ -605,8 +625,17 @@ module mme_ref;
       flight_entry[i] = group_entry[i];
       flight_op[i] = group_op[i];
     end
-    if (stop_fetch) begin
+
+    // Discard what was fetched beyond the stopping pass; those operations hold no operand
+    stop_landed = stop;
+    if (stop) begin
       fetch_active = 0;
+      flight_count = 0;
+      fq_count = 0;
+      decode_count = 0;
+      pq_count = 0;
+      fetched_total = issued_total;
+      opq_decoded = issued_total;
     end
 
     // Shift the narrow-write history
@@ -619,6 +648,7 @@ module mme_ref;
 
     // Registers of the next cycle
     trace = (issued == 2) ? 2'b11 : (issued == 1) ? 2'b01 : 2'b00;
+    run_issue = run_seq;
     run_seq = run_top;
     busy = fetch_active || flight_count != 0 || fq_count != 0 || decode_count != 0 || pq_count != 0;
 

@@ -118,7 +118,7 @@ module mme_seq #(
   logic [7:0]        fetch_addr0;
   logic [7:0]        fetch_addr1;
   logic [3:0]        queue_count;
-  logic [1:0][10:0]  queue_entry;
+  logic [1:0][11:0]  queue_entry;
   logic [1:0]        take_count;
   logic [1:0]        decode_desc_ce;
   logic [1:0][5:0]   decode_desc_addr;
@@ -129,6 +129,7 @@ module mme_seq #(
   logic [1:0][2:0]   new_lane;
   logic [1:0][5:0]   new_id;
   logic [1:0]        new_end;
+  logic [1:0]        new_final;
 
   // Operands and issue
   logic [4:0]        operand_unread;
@@ -136,7 +137,8 @@ module mme_seq #(
   logic [1:0][63:0]  operand_data;
   logic [2:0]        pending_count;
   logic [1:0]        issue_queue;
-  logic [1:0]        issue_fetch;
+  logic              stop;
+  logic              flush;
   logic [1:0]        issue_read;
   logic              older_read;
   logic [1:0][11:0]  issue_meta;
@@ -261,6 +263,8 @@ module mme_seq #(
     .clk          (clk),
     .rst_n        (rst_q),
     .run          (run_q),
+    .stop         (stop),
+    .flush        (flush),
     .length       (length),
     .head_entry   (head_entry),
     .fetch_read   (fetch_read),
@@ -269,7 +273,6 @@ module mme_seq #(
     .prog_rdata0  (prog_rdata[0]),
     .prog_rdata1  (prog_rdata[1]),
     .take_count   (take_count),
-    .issue_count  (issue_fetch),
     .queue_count  (queue_count),
     .queue_entry  (queue_entry),
     .busy         (busy)
@@ -279,6 +282,7 @@ module mme_seq #(
   mme_seq_decode u_decode (
     .clk            (clk),
     .rst_n          (rst_q),
+    .flush          (flush),
     .queue_count    (queue_count),
     .queue_entry    (queue_entry),
     .operand_unread (operand_unread),
@@ -294,7 +298,8 @@ module mme_seq #(
     .new_width      (new_width),
     .new_lane       (new_lane),
     .new_id         (new_id),
-    .new_end        (new_end)
+    .new_end        (new_end),
+    .new_final      (new_final)
   );
 
   // Operand queue
@@ -304,6 +309,7 @@ module mme_seq #(
     .clk            (clk),
     .rst_n          (rst_q),
     .hold           (hold_q),
+    .flush          (flush),
     .beat_valid     (op_valid_q),
     .beat_offset    (op_offset_q),
     .beat_data      (op_wdata_q),
@@ -319,6 +325,7 @@ module mme_seq #(
   mme_seq_issue u_issue (
     .clk              (clk),
     .rst_n            (rst_q),
+    .run              (run_q),
     .new_valid        (new_valid),
     .new_word         (new_word),
     .new_write        (new_write),
@@ -326,12 +333,14 @@ module mme_seq #(
     .new_lane         (new_lane),
     .new_id           (new_id),
     .new_end          (new_end),
+    .new_final        (new_final),
     .operand_data     (operand_data),
     .free_one_next    (free_one_next),
     .free_two_next    (free_two_next),
     .pending_count    (pending_count),
     .issue_queue      (issue_queue),
-    .issue_fetch      (issue_fetch),
+    .stop             (stop),
+    .flush            (flush),
     .issue_read       (issue_read),
     .older_read       (older_read),
     .issue_meta       (issue_meta),

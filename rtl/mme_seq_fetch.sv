@@ -3,6 +3,8 @@ module mme_seq_fetch (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            run,
+  input  logic            stop,
+  input  logic            flush,
   input  logic [10:0]     length,
   input  logic [2:0][10:0] head_entry,
   output logic            fetch_read,
@@ -14,9 +16,8 @@ module mme_seq_fetch (
   input  logic [63:0]     prog_rdata1,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]      take_count,
-  input  logic [1:0]      issue_count,
   output logic [3:0]      queue_count,
-  output logic [1:0][10:0] queue_entry,
+  output logic [1:0][11:0] queue_entry,
   output logic            busy
 );
 
@@ -32,30 +33,27 @@ module mme_seq_fetch (
   logic [2:0]                  group_size_q;
   logic                        group_prog1_first_q;
   logic [3:0][SOURCES-1:0]     group_select_q;
-  logic [10:0]                 queue_q [QUEUE_DEPTH];
+  logic [3:0]                  group_final_q;
+  logic [11:0]                 queue_q [QUEUE_DEPTH];
   logic [3:0]                  head_q;
   logic [3:0]                  head_next_q;
   logic [3:0]                  tail_q;
-  logic [4:0]                  total_q;
 
   logic        start;
   logic        active;
   logic [9:0]  pointer;
   logic [10:0] remain;
   logic [2:0]  word_count;
-  logic        reach_end;
-  logic [2:0]  program_count;
   logic        wrap;
-  logic        stop;
+  logic [2:0]  program_count;
   logic [2:0]  group_size;
   logic [1:0]  head_count;
   logic [1:0]  wrap_pointer;
   logic [3:0][1:0]  head_index;
   logic [3:0][SOURCES-1:0] group_select;
+  logic [3:0]  group_final;
   logic [3:0][10:0] group_entry;
   logic [SOURCES-1:0][10:0] source_list;
-  logic [5:0]  group_total;
-  logic [4:0]  pending;
 
   // Add to a fetch queue pointer
   function automatic logic [3:0] queue_add(input logic [3:0] position, input logic [2:0] increment);
@@ -67,22 +65,20 @@ module mme_seq_fetch (
     queue_add = sum[3:0];
   endfunction
 
-  // Start at entry 0 only from idle, so that RUN set again before the wrap
-  // continues the pass in progress instead of cutting it short
+  // Start at entry 0 only from idle
   assign start = run & ~fetch_on_q;
   assign active = fetch_on_q | start;
   assign pointer = start ? 10'd0 : pointer_q;
   assign remain = start ? length : remain_q;
 
   // Read decision
-  assign fetch_read = active & ({1'b0, queue_count} + {2'b00, group_size_q} <= 5'd8);
+  // Ignore the queue count in the flush cycle, because it still holds the discarded entries.
+  assign fetch_read = active & (flush | ({1'b0, queue_count} + {2'b00, group_size_q} <= 5'd8));
 
   // Group extent
   assign word_count = pointer[0] ? 3'd3 : 3'd4;
-  assign reach_end = remain <= {8'b0, word_count};
-  assign program_count = reach_end ? remain[2:0] : word_count;
-  assign wrap = reach_end & run;
-  assign stop = reach_end & ~run;
+  assign wrap = remain <= {8'b0, word_count};
+  assign program_count = wrap ? remain[2:0] : word_count;
   assign group_size = wrap ? 3'd4 : program_count;
   assign head_count = 2'(3'd4 - program_count);
 
@@ -122,6 +118,15 @@ module mme_seq_fetch (
         end
       end
     end
+
+    // Mark entry L-1, also among the head entries of a short program
+    always_comb begin
+      if (slot < 32'(program_count)) begin
+        group_final[slot] = wrap & (slot == 32'(program_count) - 1);
+      end else begin
+        group_final[slot] = length_less_q[1] == {9'b0, head_index[slot]};
+      end
+    end
   end
 
   // SRAM rows: the word holding the pointer and the next word
@@ -136,7 +141,7 @@ module mme_seq_fetch (
       group_size_q <= '0;
     end else begin
       group_size_q <= fetch_read ? group_size : 3'd0;
-      fetch_on_q <= active & ~(fetch_read & stop);
+      fetch_on_q <= active & ~stop;
       if (!fetch_read) begin
         pointer_q <= pointer;
       end else if (wrap) begin
@@ -158,6 +163,7 @@ module mme_seq_fetch (
     end
     group_prog1_first_q <= pointer[1];
     group_select_q <= group_select;
+    group_final_q <= group_final;
   end
 
   // Length minus each restart pointer
@@ -190,15 +196,15 @@ module mme_seq_fetch (
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int slot = 0; slot < 4; slot++) begin
         if ((slot < 32'(group_size_q)) && (queue_add(tail_q, 3'(slot)) == 4'(i))) begin
-          queue_q[i] <= group_entry[slot];
+          queue_q[i] <= {group_final_q[slot], group_entry[slot]};
         end
       end
     end
   end
 
-  // Queue pointers and occupancy
+  // Queue pointers and occupancy, emptied one cycle after a stop
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       head_q <= 4'd0;
       head_next_q <= 4'd1;
       tail_q <= 4'd0;
@@ -214,18 +220,7 @@ module mme_seq_fetch (
   assign queue_entry[0] = queue_q[head_q];
   assign queue_entry[1] = queue_q[head_next_q];
 
-  // Operations fetched and not yet issued
-  assign group_total = {1'b0, total_q} + {3'b000, fetch_read ? group_size : 3'd0};
-  assign pending = 5'(group_total - {4'b0000, issue_count});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      total_q <= '0;
-      busy <= 1'b0;
-    end else begin
-      total_q <= pending;
-      busy <= (active & ~(fetch_read & stop)) | (group_total > {4'b0000, issue_count});
-    end
-  end
+  // Busy while the fetch runs
+  assign busy = fetch_on_q;
 
 endmodule

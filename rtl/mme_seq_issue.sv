@@ -2,6 +2,7 @@
 module mme_seq_issue (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 run,
   input  logic [1:0]           new_valid,
   input  logic [1:0][12:0]     new_word,
   input  logic [1:0]           new_write,
@@ -9,12 +10,14 @@ module mme_seq_issue (
   input  logic [1:0][2:0]      new_lane,
   input  logic [1:0][5:0]      new_id,
   input  logic [1:0]           new_end,
+  input  logic [1:0]           new_final,
   input  logic [1:0][63:0]     operand_data,
   input  logic [2:0]           free_one_next,
   input  logic [2:0]           free_two_next,
   output logic [2:0]           pending_count,
   output logic [1:0]           issue_queue,
-  output logic [1:0]           issue_fetch,
+  output logic                 stop,
+  output logic                 flush,
   output logic [1:0]           issue_read,
   output logic                 older_read,
   output logic [1:0][11:0]     issue_meta,
@@ -38,7 +41,8 @@ module mme_seq_issue (
   localparam int ID = 19;
   localparam int LAST = 25;
   localparam int SAME = 26;
-  localparam int ENTRY_BITS = 27;
+  localparam int FINAL = 27;
+  localparam int ENTRY_BITS = 28;
   localparam int DEPTH = 6;
 
   // Decision copies: 0 and 1 the queue halves, 2 the operand and read-return queues, 3 launch and trace
@@ -54,6 +58,7 @@ module mme_seq_issue (
   logic [DEPTH-1:0]                 held_flag_q;
   logic [1:0]                       record_valid_q;
   logic [1:0][12:0]                 record_word_q;
+  logic                             run_q;
 
   logic [COPIES-1:0] ready0_q;
   logic [COPIES-1:0] ready1_q;
@@ -82,6 +87,10 @@ module mme_seq_issue (
   logic [7:0]                 combined_busy;
   logic [7:0]                 combined_same;
   logic [7:0]                 combined_write;
+  logic [2:0]                 combined_final;
+  logic [2:0]                 stop_after;
+  logic [2:0]                 count_total;
+  logic [2:0]                 count_next;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry_next;
   logic [2:0]                 ready0_next;
   logic [2:0]                 ready1_next;
@@ -137,6 +146,7 @@ module mme_seq_issue (
       arrival[i][ID +: 6] = new_id[i];
       arrival[i][LAST] = new_end[i];
       arrival[i][SAME] = arrival_same[i];
+      arrival[i][FINAL] = new_final[i];
     end
   end
 
@@ -176,13 +186,23 @@ module mme_seq_issue (
     assign combined_busy[q] = (from_queue & entry_busy[q % DEPTH]) | (first_new & arrival_busy[0]) | (second_new & arrival_busy[1]);
     assign combined_same[q] = (from_queue & entry_q[q % DEPTH][SAME]) | (first_new & arrival_same[0]) | (second_new & arrival_same[1]);
     assign combined_write[q] = (from_queue & entry_q[q % DEPTH][WRITE]) | (first_new & new_write[0]) | (second_new & new_write[1]);
+    if (q < 3) begin : g_final
+      assign combined_final[q] = (from_queue & entry_q[q][FINAL]) | (first_new & new_final[0]) | (second_new & new_final[1]);
+    end
   end
 
-  // Next issue flags for each possible shift
+  // Stop when the issued operations end with entry L-1 and RUN is clear
+  assign stop_after[0] = 1'b0;
+  assign stop_after[1] = entry_q[0][FINAL] & ~run_q;
+  assign stop_after[2] = entry_q[1][FINAL] & ~run_q;
+
+  // Next issue flags for each possible shift, all clear after a stop
+  // Hold lane 1 behind entry L-1 while RUN is clear. The run input now is the
+  // value that run_q holds in the issue cycle, so the check stays off the decision.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      ready0_next[s] = combined_valid[s] & ~combined_busy[s];
-      ready1_next[s] = combined_valid[s + 1] & ~combined_busy[s + 1] & ~combined_same[s + 1];
+      ready0_next[s] = combined_valid[s] & ~combined_busy[s] & ~stop_after[s];
+      ready1_next[s] = combined_valid[s + 1] & ~combined_busy[s + 1] & ~combined_same[s + 1] & ~(combined_final[s] & ~run) & ~stop_after[s];
       read0_next[s] = ~combined_write[s];
       read1_next[s] = ~combined_write[s + 1];
     end
@@ -204,11 +224,23 @@ module mme_seq_issue (
     entry_q <= entry_next;
   end
 
+  // Count after the new operations, then select by the number issued
+  assign count_total = count_q + {2'b00, new_valid[0]} + {2'b00, new_valid[1]};
+
+  always_comb begin
+    count_next = '0;
+    for (int s = 0; s < 3; s++) begin
+      if (shift[COPY_HIGH][s] && !stop_after[s]) begin
+        count_next = count_next | (count_total - 3'(s));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
     end else begin
-      count_q <= count_q + {2'b00, new_valid[0]} + {2'b00, new_valid[1]} - {1'b0, shift[COPY_HIGH][2], shift[COPY_HIGH][1]};
+      count_q <= count_next;
     end
   end
 
@@ -220,7 +252,7 @@ module mme_seq_issue (
       total_held[q] = 4'(q) < {1'b0, count_q} + {3'b000, new_valid[0]} + {3'b000, new_valid[1]};
     end
     for (int p = 0; p < DEPTH; p++) begin
-      held_next[p] = (shift[COPY_HIGH][0] & total_held[p]) | (shift[COPY_HIGH][1] & total_held[p + 1]) | (shift[COPY_HIGH][2] & total_held[p + 2]);
+      held_next[p] = (shift[COPY_HIGH][0] & total_held[p]) | (shift[COPY_HIGH][1] & ~stop_after[1] & total_held[p + 1]) | (shift[COPY_HIGH][2] & ~stop_after[2] & total_held[p + 2]);
     end
   end
 
@@ -259,7 +291,6 @@ module mme_seq_issue (
 
   // Issue counts and read-return allocation
   assign issue_queue = {issue1[COPY_QUEUE], issue0[COPY_QUEUE] & ~issue1[COPY_QUEUE]};
-  assign issue_fetch = {issue1[COPY_LAUNCH], issue0[COPY_LAUNCH] & ~issue1[COPY_LAUNCH]};
   assign issue_read = {issue1[COPY_QUEUE] & read1_q[COPY_QUEUE], issue0[COPY_QUEUE] & read0_q[COPY_QUEUE]};
 
   assign older_read = ~entry_q[0][WRITE];
@@ -330,6 +361,19 @@ module mme_seq_issue (
       trace <= 2'b00;
     end else begin
       trace <= {issue1[COPY_LAUNCH], issue0[COPY_LAUNCH]};
+    end
+  end
+
+  // Stop, then empty the earlier stages in the next cycle
+  assign stop = |(shift[COPY_LAUNCH] & stop_after);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      run_q <= run;
+      flush <= stop;
     end
   end
 

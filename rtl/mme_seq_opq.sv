@@ -5,6 +5,7 @@ module mme_seq_opq #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             hold,
+  input  logic             flush,
   input  logic [1:0]       beat_valid,
   input  logic [1:0][12:0] beat_offset,
   input  logic [1:0][63:0] beat_data,
@@ -88,12 +89,21 @@ module mme_seq_opq #(
     end else begin
       write_pointer_q <= queue_add(write_pointer_q, accept_count);
       write_next_q <= queue_add(write_next_q, accept_count);
-      read_pointer_q <= queue_add(read_pointer_q, take_count);
-      read_next_q <= queue_add(read_next_q, take_count);
       issue_pointer_q <= queue_add(issue_pointer_q, issue_count);
       issue_next_q <= queue_add(issue_next_q, issue_count);
       count_q <= count_q + {3'b000, accept_count} - {3'b000, issue_count};
-      operand_unread <= operand_unread + {3'b000, accept_count} - {3'b000, take_count};
+
+      // Rewind to the issue pointer after a stop. Nothing issues in the flush
+      // cycle, so the issue pointer and count are current.
+      if (flush) begin
+        read_pointer_q <= issue_pointer_q;
+        read_next_q <= issue_next_q;
+        operand_unread <= count_q + {3'b000, accept_count};
+      end else begin
+        read_pointer_q <= queue_add(read_pointer_q, take_count);
+        read_next_q <= queue_add(read_next_q, take_count);
+        operand_unread <= operand_unread + {3'b000, accept_count} - {3'b000, take_count};
+      end
     end
   end
 

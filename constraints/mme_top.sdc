@@ -36,8 +36,11 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # Hold across the AXI clock gate
 # With both corners loaded in one session, the divided clock takes the slow
 # corner's latency up to its gate at the fast corner too, which showed the
-# AXI registers 420 ps late against the core registers that feed them. The
-# flow leaves hold between the two clocks to sign-off, which loads one
-# corner at a time.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+# AXI registers 420 ps late against the core registers that feed them. Such
+# sessions leave hold between the two clocks to the flow's repair at one
+# corner (flow/scripts/corner_repair.tcl), which reads these constraints with
+# one corner loaded and times it as sign-off does.
+if { [info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1 } {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+}

@@ -60,12 +60,57 @@ $(FLOW_BUILD)/%/constraints.sdc: $(FLOW_SDC_DIR)/%.sdc $(FLOW_SDC_DIR)/%_ports.s
 	mkdir -p $(@D)
 	echo "source $(FLOW_SDC_DIR)/$*.sdc" > $@
 
+# The top repairs at one corner after the tree and after global routing
+FLOW_CORNER_REPAIR_mme_top = 1
+
 define FLOW_LEVEL_RULES
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final flow-$(1)-gds flow-$(1)-clean
 flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-route flow-$(1)-final flow-$(1)-gds flow-$(1)-clean: flow-$(1)-%: $(FLOW_BUILD)/$(1)/constraints.sdc
+	$(if $(FLOW_CORNER_REPAIR_$(1)),$$(if $$(filter route final gds,$$*),$$(MAKE) flow-$(1)-corners))
 	$$(MAKE) $$(call flow_args,$(1)) $$(call flow_stage_$$*,$(1))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
+
+# Repair at one corner after the tree and after global routing
+# A level that names FLOW_CORNER_REPAIR gets flow/scripts/corner_repair.tcl
+# on its 4_cts and 5_1_grt databases, each time the stage before has been
+# made again: a slow session, a fast one, and a slow one again, because the
+# fast session's hold cells drove up to 356 ps of slew at SS (limit 320). The top needs it for hold
+# between the core and AXI clocks, which two-corner sessions cannot time.
+flow_corner_step = r=$(call flow_results,$(1)); \
+  if [ ! -e $$$$r/$(2).corners -o $$$$r/$(2).odb -nt $$$$r/$(2).corners ]; then \
+    pass=0; \
+    for corner in slow fast slow; do \
+      pass=$$$$((pass + 1)); \
+      $$(MAKE) $$(call flow_args,$(1)) CORNERS=$$$$corner CORNER_STAGE=$(2) \
+        RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_repair.tcl RUN_LOG_NAME_STEM=$(2)_corner$$$${pass}_$$$$corner run || exit 1; \
+    done; \
+    touch $$$$r/$(2).corners; \
+  fi
+define FLOW_CORNER_RULES
+.PHONY: flow-$(1)-corners
+flow-$(1)-corners: $(FLOW_BUILD)/$(1)/constraints.sdc
+	$$(MAKE) $$(call flow_args,$(1)) cts
+	$(call flow_corner_step,$(1),4_cts)
+	$$(MAKE) $$(call flow_args,$(1)) grt
+	$(call flow_corner_step,$(1),5_1_grt)
+endef
+$(foreach level,$(FLOW_LEVELS),$(if $(FLOW_CORNER_REPAIR_$(level)),$(eval $(call FLOW_CORNER_RULES,$(level)))))
+
+# Gated clocks timed as sign-off times them
+# The kit's ICG cells pass the clock only "when" ENA or SE is high, and
+# OpenSTA leaves the registers behind a gate untimed where case analysis
+# holds either at 1. A level's Liberty lists can name run-time copies of the
+# sequential files without that condition (flow/scripts/ungated_liberty.tcl),
+# written here before any stage.
+FLOW_UNGATED_DIR = $(FLOW_BUILD)/liberty
+FLOW_SEQ_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib)
+$(FLOW_UNGATED_DIR)/done: $(FLOW_ROOT)/flow/scripts/ungated_liberty.tcl
+	mkdir -p $(@D)
+	echo 'source $(FLOW_ROOT)/flow/scripts/ungated_liberty.tcl; foreach lib $$argv { ungated_liberty $$lib $(@D) }' | \
+	  tclsh /dev/stdin $(FLOW_SEQ_LIBS)
+	touch $@
+$(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/constraints.sdc): | $(FLOW_UNGATED_DIR)/done
 
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, because with

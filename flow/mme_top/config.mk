@@ -22,11 +22,22 @@ MACRO_FAST_LIBS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(l
 MACRO_TYPICAL_LIBS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level)_typical.lib)
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 
+# Gated clocks timed as sign-off times them, from the first stage on
+# The sequential Liberty files are read through copies without the clock
+# gates' "when" condition (FLOW_UNGATED_DIR in flow/flow.mk), so that shift
+# mode's held test enable leaves no register behind a gate untimed.
+export UNGATED_LIBERTY_DIR = $(FLOW_BUILD)/liberty
+ungated_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(UNGATED_LIBERTY_DIR)/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call ungated_libs,$(WC_NLDM_LIB_FILES)) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(call ungated_libs,$(BC_NLDM_LIB_FILES)) $(MACRO_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(call ungated_libs,$(TC_NLDM_LIB_FILES)) $(MACRO_TYPICAL_LIBS)
+
 # Floorplan
 export DIE_AREA = 0 0 384.48 192.24
 export CORE_AREA = 0 0 384.48 192.24
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_V = M5 M7
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -57,6 +68,8 @@ export CLOCK_NAME = core_clk
 export AXI_CLOCK_NAME = axi_clk
 export AXI_CLOCK_GATE = u_axi_gate/u_cell
 export PARTITION_CLOCK_LATENCY = 360
+# Port registers more than 20 ps before their clock's mean get delay buffers
+export PORT_REGISTER_SPREAD = 20
 # Leaf buffers farther than 20 um from their registers move to them
 export CLOCK_LEAF_RECENTER = 20
 # Registers farther than 25 um from their clock driver get a buffer beside them
@@ -68,12 +81,12 @@ export CROSSING_BLOCK = mme_seq
 export SKIP_BUFFER_REMOVAL = 1
 
 # Repair after global routing
-# The repair after the tree meets setup and hold with placement parasitics.
-# After global routing, hold repair at the top inserted 1,386 buffers on 182
-# endpoints and stopped at its buffer limit (RSZ-0060), chasing the fast
-# corner against latencies that the two-corner session mixes. The top goes
-# to detailed routing from the tree's repair, and sign-off judges each corner
-# alone.
+# The two-corner session's repair after global routing inserted 1,386 hold
+# buffers on 182 endpoints and stopped at its buffer limit (RSZ-0060),
+# chasing the fast corner against latencies that the session mixes. The top
+# repairs at one corner after the tree and after global routing instead
+# (FLOW_CORNER_REPAIR in flow/flow.mk), with slew and capacitance repaired
+# to the common margins before detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing

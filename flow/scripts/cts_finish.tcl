@@ -417,6 +417,100 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
 
 }
 
+# Balance the top's port registers
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean arrival of its clock's port registers. The stitch ended a scan
+# chain on u_control/load_rdata[20], whose gated branch came 162 ps before
+# the other core port register (run r18). Each port register more than
+# PORT_REGISTER_SPREAD (ps) before its clock's mean gets buffers ahead of its
+# clock pin, one at a time, while that brings it closer to the mean. The
+# scan enable and test mode are held by case analysis in both modes, so
+# they make no port paths.
+if { [info exists ::env(PORT_REGISTER_SPREAD)] } {
+  set spread $::env(PORT_REGISTER_SPREAD)
+  estimate_parasitics -placement
+  set data_inputs [list]
+  foreach port [all_inputs -no_clocks] {
+    if { [lsearch -exact {scan_en test_mode} [get_name $port]] < 0 } {
+      lappend data_inputs $port
+    }
+  }
+  set port_pins [concat \
+    [get_fanout -flat -endpoints_only -from $data_inputs] \
+    [get_fanin -flat -startpoints_only -to [all_outputs]]]
+  set port_registers [dict create]
+  foreach pin $port_pins {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if { [[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if { [llength $clock_pin] != 1 } {
+      continue
+    }
+    set clocks [lmap clock [get_property $clock_pin clocks] { get_name $clock }]
+    if { [llength $clocks] != 1 } {
+      continue
+    }
+    dict set port_registers [get_full_name $clock_pin] $clocks
+  }
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set delay_stages 0
+  foreach clock [lsort -unique [dict values $port_registers]] {
+    set pins [list]
+    dict for {name pin_clock} $port_registers {
+      if { $pin_clock == $clock } {
+        lappend pins [get_pins $name]
+      }
+    }
+    puts [format "Clock tree: %d port registers of %s, mean arrival %.1f ps" [llength $pins] $clock [mean_arrival $pins]]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      while { [get_property $pin arrival_max_rise] < [mean_arrival $pins] - $spread } {
+        set before [expr { [mean_arrival $pins] - [get_property $pin arrival_max_rise] }]
+        set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_delay_$delay_stages"]
+        set net [odb::dbNet_create $block "clknet_port_delay_$delay_stages"]
+        $net setSigType CLOCK
+        set upstream [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr delay_stages
+        estimate_parasitics -placement
+        set after [expr { [mean_arrival $pins] - [get_property $pin arrival_max_rise] }]
+        puts [format "Clock tree: %s from %.1f to %.1f ps before the mean" $name $before $after]
+        if { abs($after) >= abs($before) } {
+          break
+        }
+      }
+    }
+    set early 0.0
+    set late 0.0
+    foreach pin $pins {
+      set offset [expr { [get_property $pin arrival_max_rise] - [mean_arrival $pins] }]
+      set early [expr { min($early, $offset) }]
+      set late [expr { max($late, $offset) }]
+    }
+    puts [format "Clock tree: port registers of %s from %.1f to +%.1f ps about their mean" $clock $early $late]
+  }
+  puts "Clock tree: $delay_stages buffers delay early port registers"
+}
+
+# Buffer clock nets that the added stages left long
+# A partition's balance buffers stand at its clock pin, so the tree's wire
+# to them is as long as before, and it read 329 ps of slew at SS after
+# global routing (limit 320).
+repair_clock_nets
+
 # Take west-east nets through the south channel
 # The sequencer runs from the south channel to the north edge and blocks M1
 # to M6, and M7 runs north-south only, so a net with pins on both sides of it

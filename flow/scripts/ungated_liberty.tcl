@@ -42,7 +42,9 @@ proc ungated_liberty { lib dir } {
 }
 
 # Point the flow's Liberty lists of every corner at such copies of their
-# sequential files, written into dir
+# sequential files, written into dir. Files that already are copies in
+# UNGATED_LIBERTY_DIR, which the top's lists name from its first stage on,
+# stay as they are.
 proc ungate_liberty_lists { dir } {
   foreach key { SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES } {
     if { ![info exists ::env($key)] || $::env($key) == "" } {
@@ -50,6 +52,10 @@ proc ungate_liberty_lists { dir } {
     }
     set files [list]
     foreach lib $::env($key) {
+      if { [info exists ::env(UNGATED_LIBERTY_DIR)] && [file dirname [file normalize $lib]] == [file normalize $::env(UNGATED_LIBERTY_DIR)] } {
+        lappend files $lib
+        continue
+      }
       if { [string match *_SEQ_* [file tail $lib]] } {
         set lib [ungated_liberty $lib $dir]
       }

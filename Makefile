@@ -5,10 +5,11 @@ SHELL := /bin/bash
 
 LEVELS = mme_bank mme_seq mme_top
 
-# The top's signed-off layout is the last variant of its ECO chain
-# (top-closure below); the partitions' is their base variant.
-TOP_CHAIN ?= eco4 eco5 eco6 eco7
-TOP_VARIANT = $(lastword $(TOP_CHAIN))
+# The top's signed-off layout is its base variant, or the ECO stage's
+# variant where the base misses (top-closure below); the partitions' is
+# their base variant.
+TOP_VARIANT_FILE = build/flow/mme_top/final_variant
+TOP_VARIANT ?= $(shell cat $(TOP_VARIANT_FILE) 2>/dev/null || echo base)
 top_final = build/flow/mme_top/results/asap7/mme_top/$(TOP_VARIANT)
 level_final = $(if $(filter mme_top,$(1)),$(CURDIR)/$(top_final),$(call flow_results,$(1)))
 top_flat_inputs = --netlist mme_top=$(top_final)/6_final.v --spef mme_top=$(top_final)/6_final.spef
@@ -81,36 +82,39 @@ latency: bench
 	-bash scripts/flat_timing.sh --sdc func=constraints/mme_top_func.sdc --corners SS $(top_flat_inputs) --out build/flat/latency
 	tclsh scripts/latency_check.tcl build/signoff-bench/bench build/flat/latency/func_SS.figures
 
-# The top's closure from its routed base
-# Three ECO rounds with routing, each on sign-off's extraction of the variant
-# before it, then a round without new wires for the slew that the last
-# route leaves (runs/closure.rst). TOP_CHAIN names the four variants that
-# it writes; the last is the one that sign-off judges.
-top_parasitics = signoff run signoff/mme_top.toml -D variant=$(1) --only parasitics --out build/signoff-parasitics-$(1)
-top-closure:
-	@test $(words $(TOP_CHAIN)) -eq 4 || { echo "TOP_CHAIN names four variants"; exit 1; }
-	set -e; from=base; \
-	for variant in $(wordlist 1,3,$(TOP_CHAIN)); do \
-	  $(call top_parasitics,$$from); \
-	  $(MAKE) flow-mme_top-eco ECO_FROM=$$from ECO_VARIANT=$$variant FLOW_CORES=8 \
-	    ECO_PARASITICS=$(CURDIR)/build/signoff-parasitics-$$from/parasitics/SS.spef; \
-	  from=$$variant; \
-	done; \
-	$(call top_parasitics,$$from); \
-	$(MAKE) flow-mme_top-eco-vt ECO_FROM=$$from ECO_VARIANT=$(TOP_VARIANT) FLOW_CORES=8 \
-	  ECO_PARASITICS=$(CURDIR)/build/signoff-parasitics-$$from/parasitics/SS.spef
+# The top's closure
+# The base flow closes the top. Where sign-off's timing and electrical
+# checks of the routed base still fail, one ECO stage repairs it on
+# sign-off's extraction of the base and routes only the nets that it
+# touched, into variant eco.
+TOP_CLOSURE_CHECKS = parasitics,slack,clocks,electrical
+top-closure: flow-mme_top-gds
+	rm -f $(TOP_VARIANT_FILE)
+	if signoff run signoff/mme_top.toml -D variant=base --only $(TOP_CLOSURE_CHECKS) --out build/signoff-top-base; then \
+	  echo base > $(TOP_VARIANT_FILE); \
+	else \
+	  $(MAKE) flow-mme_top-eco ECO_FROM=base ECO_VARIANT=eco \
+	    ECO_PARASITICS=$(CURDIR)/build/signoff-top-base/parasitics/SS.spef && \
+	  echo eco > $(TOP_VARIANT_FILE); \
+	fi
+	@echo "top-closure: the top's final variant is $$(cat $(TOP_VARIANT_FILE))"
 
-# Full sign-off of every level
-signoff: $(foreach level,$(LEVELS),flow-$(level)-gds)
+# Sign-off of each level, recorded
+# A partition is built to GDS and its views are written before its
+# sign-off; the top reads both partitions' passing runs.
+.PHONY: signoff-mme_bank signoff-mme_seq signoff-mme_top
+signoff-mme_bank signoff-mme_seq: signoff-%:
+	$(MAKE) flow-$*-gds
+	$(MAKE) flow-$*-abstract
+	signoff run signoff/$*.toml --record
+signoff-mme_top:
 	$(MAKE) top-closure
-	signoff run signoff/mme_bank.toml
-	signoff run signoff/mme_seq.toml
-	signoff run signoff/mme_top.toml -D variant=$(TOP_VARIANT)
-	$(MAKE) scan
-	$(MAKE) targets
-	$(MAKE) flat-timing
-	$(MAKE) latency
-	python3 scripts/ir_sum.py
+	signoff run signoff/mme_top.toml -D variant=$$(cat $(TOP_VARIANT_FILE)) --record
+
+# Full sign-off: every level from a clean checkout to GDS, then the
+# project's own scripts (build/signoff/summary.txt)
+signoff:
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-* build/scan build/flat

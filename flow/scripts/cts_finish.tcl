@@ -276,6 +276,10 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
   # 120 ps apart (389 to 510 ps at the slow corner), so one partition's
   # registers ran early against another's and against the top's. Each early
   # pin gets buffers ahead of it until it is within 20 ps of the latest.
+  # The first buffer of a pin stands halfway along the tree's wire to it, or
+  # a quarter of the way where halfway is over a partition, the others at the
+  # pin. At the pin the first one's input read 330 ps of slew at SS after
+  # global routing (limit 320).
   set partition_pins [list]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -286,21 +290,49 @@ if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
   foreach iterm $partition_pins {
     set latest [expr { max($latest, [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]) }]
   }
+  proc over_block { block x y } {
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
   set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set balance_stages 0
   foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set first 1
     while { [get_property [get_pins $name/clk] arrival_max_rise] < $latest - 20.0 } {
       set buffer [odb::dbInst_create $block $balance_master "clkbuf_balance_$balance_stages"]
       set net [odb::dbNet_create $block "clknet_balance_$balance_stages"]
       $net setSigType CLOCK
       set upstream [$iterm getNet]
+      set buffer_x [expr { int($pin_x) }]
+      set buffer_y [expr { int($pin_y) }]
+      set driver [$upstream getFirstOutput]
+      if { $first && $driver != "NULL" } {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach share {0.5 0.25} {
+          set x [expr { int($buffer_x + $share * ($driver_x - $buffer_x)) }]
+          set y [expr { int($buffer_y + $share * ($driver_y - $buffer_y)) }]
+          if { ![over_block $block $x $y] } {
+            set buffer_x $x
+            set buffer_y $y
+            break
+          }
+        }
+      }
+      set first 0
       $iterm disconnect
       [$buffer findITerm A] connect $upstream
       [$buffer findITerm Y] connect $net
       $iterm connect $net
-      $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
+      $buffer setLocation $buffer_x $buffer_y
       $buffer setPlacementStatus PLACED
       incr balance_stages
       estimate_parasitics -placement
@@ -504,12 +536,6 @@ if { [info exists ::env(PORT_REGISTER_SPREAD)] } {
   }
   puts "Clock tree: $delay_stages buffers delay early port registers"
 }
-
-# Buffer clock nets that the added stages left long
-# A partition's balance buffers stand at its clock pin, so the tree's wire
-# to them is as long as before, and it read 329 ps of slew at SS after
-# global routing (limit 320).
-repair_clock_nets
 
 # Take west-east nets through the south channel
 # The sequencer runs from the south channel to the north edge and blocks M1

@@ -224,17 +224,23 @@ the RTL before and after its fix. Case S6 was found while S3 was fixed.
        The plan said neither which operations the stop completes nor where
        the queued operands go after a new program is loaded and started.
      - medium
-     - The stop completes the pass that the fetch is in at its next wrap,
-       each operation with its own operand. A stop never empties the operand
-       queue, so the queued operands go to the first operations after the
-       start. No RTL change. Because the fetch runs ahead of issue, the stop
-       can come several passes after the pass that was issuing, so the
-       cluster must go on sending operands until BUSY falls. This part is
-       still open. A stop at the end of the issuing pass would need the
-       operations fetched beyond it discarded, which the RTL does not do.
-     - ``test=programs`` (RUN cleared after five operations, the program
-       stops after 40, and operation 0 of the new program takes operand 40
-       with 20 operands queued; every read is checked against the model).
+     - The stop is decided at issue. It lands after the first operation of
+       entry L-1 that issues with RUN seen clear there (two cycles after
+       ``bvalid`` of the clear), lane 1 issues nothing beside it, and the
+       operations fetched beyond that pass are discarded. They have no
+       operand yet, so a stop never empties the operand queue, and the
+       queued operands go to the first operations after the start. BUSY is
+       0 from the next cycle. RTL changed after the freeze for this case
+       (the fetch wraps without looking at RUN, and the issue stage and the
+       fetch discard). The earlier RTL stopped at the fetch's next wrap,
+       several passes after the issuing pass for short programs.
+     - ``test=programs``, which now ends with ``test=stops``: 28 stop cases
+       at every entry of programs of 1, 2, 3 and 8 and at entries 0, 1,022,
+       1,023 and three random ones of 1,024, and for each length with RUN
+       first seen clear one cycle after entry L-1, checking the operations
+       consumed, BUSY around the stop and the restart. Every stop of every run is checked
+       at the ports. The earlier RTL fails ``test=stops`` at its first case
+       and ``test=programs`` at its first stop.
    * - S4
      - A program whose last operation is a write (a read, then 20 writes).
        The plan said that the compiler flags the last read, but not what bit

@@ -21,10 +21,10 @@ set_output_delay {*}$outside -max 540 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Core reset from the top's reset register
-# The top's register and its buffered hop take at least 50 ps at FF, and the
-# top's own hold check holds it to that.
+# The top's register and its buffered hop across the channels take about
+# 250 ps at FF, and the top's own hold check holds them to 100 ps.
 set_input_delay {*}$outside -max 778 [get_ports rst_n]
-set_input_delay {*}$outside -min 50 [get_ports rst_n]
+set_input_delay {*}$outside -min 100 [get_ports rst_n]
 
 # Unregistered read ready and scan inputs
 # Across the hierarchy these ports are timed from the mean clock arrival over

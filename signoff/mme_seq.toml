@@ -30,7 +30,7 @@ output_ns = [0.0, 0.778]
 # Core reset from the top's reset register
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.05, 0.778]
+input_ns = [0.1, 0.778]
 
 # Streams and trace, passed straight to the top ports
 [[timing.port]]

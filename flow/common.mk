@@ -36,6 +36,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/timing.tcl
 # A partition's hold reads 4 to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 15
 
+# Repair setup with 10 ps to spare
+# Sign-off's extraction read the routed bank 4 ps short of the flow's own
+# repair target (run r21, a clock gate's enable at SS).
+export SETUP_SLACK_MARGIN = 10
+
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export MACRO_ROWS_HALO_X = 2

@@ -518,6 +518,10 @@ ret_w0, ret_w1 [63:0]   in    Return words of lanes 0 and 1, west side
 ret_e0, ret_e1 [63:0]   in    Return words of lanes 0 and 1, east side
 ======================= ===== ===============================================
 
+The load port takes a LENGTH write at any time, but LENGTH must not change
+from the cycle before a start until the stop. The top passes LENGTH writes
+to the sequencer only while the engine is stopped.
+
 Each broadcast lane ``bc_SL_*`` (side S, lane L) has these fields:
 
 ============= ===========================================================

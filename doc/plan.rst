@@ -81,33 +81,32 @@ previous cycle. The group:
 
 - takes the entries from P up to the end of the two words or up to entry
   L-1, whichever comes first;
-- if it reached entry L-1 and RUN is set, is filled up to four entries from
-  the head register with entries 0, 1, 2 (modulo L), and P becomes the
-  number of head entries used, modulo L;
-- if it reached entry L-1 and RUN is clear, ends there, and the fetch stops;
+- if it reached entry L-1, is filled up to four entries from the head
+  register with entries 0, 1, 2 (modulo L), and P becomes the number of head
+  entries used, modulo L;
 - otherwise P moves to the first entry after the two words.
 
-A group read in cycle c enters the fetch queue (12 entries) at the end of
-cycle c+1. Every group holds at least three entries, so fetch stays ahead of
-issue for every program length, and the wrap costs no cycle.
+The fetch marks the operation of entry L-1, so that the issue stage knows
+where a pass ends. A group read in cycle c enters the fetch queue (12
+entries) at the end of cycle c+1. Every group holds at least three entries,
+so fetch stays ahead of issue for every program length, and the wrap costs
+no cycle.
 
 RUN as the fetch sees it in cycle c is CTRL.RUN of cycle c-1, taken by the
-sequencer's pin register. The fetch looks at RUN in two places only: in the
-cycle in which it reads the group that reaches entry L-1 (above), and while it
-is idle. The fetch is idle after a core reset and from the cycle after it
-stopped at entry L-1. In a cycle in which it is idle and sees RUN set, it
-becomes active with P = 0 (a start) and reads under the rule above from that
-cycle on. The start follows from the fetch's own idle state and not from a
-rising RUN, so clearing RUN and setting it again before the group that holds
-entry L-1 is read changes nothing, and the fetch wraps as if RUN had stayed
-set.
+sequencer's pin register, and the issue stage sees it one cycle later. The
+fetch wraps without looking at RUN. It is idle after a core reset and after
+a stop, and in a cycle in which it is idle and sees RUN set, it becomes
+active with P = 0 (a start) and reads under the rule above from that cycle
+on.
 
-A start clears nothing. The fetch queue, the decoder and the pre-issue queue
-are not flushed, so the operations of a stopped pass that have not issued yet
-issue first, and the group of entry 0 joins the fetch queue behind them. A
-flush would leave their operands in the operand queue to be joined with the
-wrong operations. When the engine starts from a stopped state the queues are
-already empty.
+The stop is decided at issue. In a cycle in which the issue stage issues the
+operation of entry L-1 and sees RUN clear, no later operation issues in that
+cycle, the fetch, decoder and pre-issue queue drop the operations of the
+next pass, and the fetch becomes idle. Operands are bound at issue, so the
+dropped operations leave the operand queue as it was, and the next start
+joins entry 0 with the next operand. A start therefore always finds the
+queues empty. LENGTH must not change while the fetch is active, which the
+top ensures by taking LENGTH writes only while the engine is stopped.
 
 Decode
 ~~~~~~

@@ -381,8 +381,10 @@ and 18 of 20, within the bars of 85% and 70%.
 
 The sequencer partition's draw, run through the top with the six runs that
 the sequencer's design description lists (``test=workload``, ``hazards``,
-``backpressure``, ``core_reset``, ``axi_reset`` and ``axi``), gives these
-results:
+``backpressure``, ``core_reset``, ``axi_reset`` and ``axi``), gave the first
+three rows below on the RTL that stopped at the wrap. The stop at the end of
+the pass being issued moved the draw, and the last two rows are on that RTL,
+before and after the sequencer's own bench (described below):
 
 ============================= ============= ============= =================
 Mutants of ``mme_seq``        All modules   Control       Survivors
@@ -392,12 +394,19 @@ With the LENGTH and queue     28 of 30      18 of 20      4
 cases
 With the BUSY and reset       28 of 30      20 of 20      2
 cases
+Stop decided at issue         29 of 30      20 of 20      1
+With the sequencer's own      30 of 30      20 of 20      0
+bench
 ============================= ============= ============= =================
 
-The last row is ``signoff run signoff/mme_seq.toml --only mutants --out
-build/signoff_mut_seq``. The top's draw, run again with the cases below,
-still gives 30 of 30 and 20 of 20, and coverage stays at 100% of lines
-(663) and branches (286).
+The last two rows are ``signoff run signoff/mme_seq.toml -j 4 --only
+mutants --out build/so_seq_mut`` and, with the bench added, ``signoff run
+signoff/mme_seq.toml -j 4 --only coverage,mutants --out build/so_seq_mut2``,
+which also covers 100% of the sequencer's lines (429) and branches (180).
+The top's draw on the same RTL (``signoff run signoff/mme_top.toml -j 4
+--only design,bench,coverage,mutants --out build/so_top_mut``) gives 30 of
+30 and 20 of 20, with six more proved equivalent and one set aside, and
+coverage of 100% of lines (681) and branches (292).
 
 A sequencer's LENGTH register that also takes PROGRAM and DESC writes
 (``ld_target == TARGET_LENGTH`` stuck at 1) went unseen because every run
@@ -440,29 +449,78 @@ have 1,024 operations. The mutant wraps after entry 36, and the read beat
 of operation 37 differs from the model (``read beat of operations 37/-1``).
 The run takes 17,092 cycles instead of 4,016.
 
-The survivor in the fetch unit (``group_select`` of slot 1 from head entry
-1 stuck at 0, number 0) cannot change any port of the top. Slot 1 takes
-head entry 1 only in a wrap whose group holds no program entry, that is with
-0 entries remaining. The remaining count starts at LENGTH, falls only while
-it is above the group's word count, and restarts at LENGTH minus the restart
-pointer, which is at least 1 for every LENGTH from 1 to 1,024. The
-remaining count could reach 0 only if LENGTH changed in the cycle before a
-wrap, and the top passes a LENGTH write to the sequencer only while the
-engine is stopped, with RUN set at least one AXI access later. A probe in
-a copy of the RTL counted no fetch read with 0 entries remaining and no
-cycle with that select bit set over all twelve runs. Sign-off's proof sees
-the sequencer alone, whose load port takes LENGTH at any time.
+The survivor of the stop at issue is the one that the RTL before it also
+left in the fetch unit (``group_select`` of slot 1 from head entry 1 stuck
+at 0, number 1 of the draw). Slot 1 takes head entry 1 only in a wrap whose
+group holds no program entry, that is with 0 entries remaining. The
+remaining count starts at LENGTH, falls only while it is above the group's
+word count, and restarts at LENGTH minus the restart pointer, which is at
+least 1 for every LENGTH from 1 to 1,024. It reaches 0 only when LENGTH
+changes in the cycle before a wrap, because the restart pointer then comes
+from the new LENGTH and the restarted count from the old one. The top
+passes a LENGTH write to the sequencer only while the engine is stopped,
+with RUN set at least one AXI access later, so no run of the top shows it.
+The other survivor of the earlier RTL (``fetch_read & stop`` stuck at 0 in
+the fall of ``u_fetch.busy``) went with BUSY's pending term, since BUSY is
+now the fetch's running flag.
 
-The second survivor (``fetch_read & stop`` stuck at 0 in the fall of
-``u_fetch.busy``, number 25) cannot change any port of the top either. It
-changes the next BUSY only in a cycle in which the fetch reads its last
-group and stops. That group is counted in the pending term and holds the
-remaining entries, so BUSY stays 1 in the next cycle with or without the
-mutant, unless 0 entries remain, which is the state that the survivor
-above needs. A probe in a copy of the RTL counted 81 stopping reads over
-all twelve runs, the least with 1 entry remaining, and no cycle in which
-the mutant's BUSY would differ. The mutant passes all twelve runs in a copy
-of the RTL.
+The sequencer's own bench (``tb/mme_seq_tb.sv``, top ``mme_seq_tb``) drives
+the pins of ``mme_seq``, with the RTL of the four bank partitions around it,
+connected as in ``mme_top`` with the returns ORed by side. It steps the
+reference model with the sequencer's pins in every cycle, with hold and the
+core reset one cycle later for the pin registers, and a LENGTH write from
+the edge after its request reaches the pin register. In every cycle it
+checks ``op_ready``, ``trc_issue``, ``busy`` and the read beat against the
+model, and every launch register: which side and bank each lane is valid
+for, the kind, tags, sub-bank and row, and for a write the byte lane, width
+and data. A load read must return the model's entry, descriptor or LENGTH.
+
+The specification gives no time at which a LENGTH write that the top would
+refuse takes effect, so ``test=length`` keeps to cases where that time does
+not matter. Its program's entries 0 to 2 are equal, and LENGTH goes from 1
+to 2 and back while the engine runs. With L of 1 or 2 every group reaches
+entry L-1 and is filled to four entries from the head register, so every
+group is the same for any such time, and the model's groups serve. A trial
+ends at L = 1, where every operation ends a pass, so its stop is known as
+well. Other values are not tested. A probe of the same trials with LENGTH
+going from 2 to 3 found 14 groups whose slot 3 had no source, so that an
+all-zero entry was fetched in its place. The sequencer therefore needs
+LENGTH unchanged from the cycle before a start until the stop, which the
+top ensures.
+
+============================= ===============================================
+Run                           Covers
+============================= ===============================================
+``test=length``               24 trials over four equal-entry programs (a
+                              read, a narrow write, a 64-bit write and a
+                              read of another memory). A LENGTH write of 2
+                              is requested 12 to 19 cycles after RUN is set,
+                              a write of 1 nine to eleven cycles later, and
+                              RUN is cleared 40 cycles after that.
+                              Operands have gaps in a quarter of the trials.
+                              2,564 cycles, 3,099 operations.
+``test=random`` (seed 1)      14 rounds of random descriptors and programs
+                              of 1 to 100 entries, and one of 1,024, loaded
+                              while stopped and read back, each run for 60
+                              to 359 cycles (700 for 1,024 entries) with
+                              random operand gaps, one-operand beats and
+                              ``rd_ready``, and hold raised for three cycles
+                              in some rounds. RUN is then cleared, and in
+                              some rounds set again one to four cycles
+                              later. 13,527 cycles, 6,013 operations.
+============================= ===============================================
+
+It runs as an ``[[extra_bench]]`` of ``signoff/mme_seq.toml``, so that
+sign-off counts it for coverage and mutants. The mutant fails
+``test=length`` in its second trial, in the group after a LENGTH change
+seen in the cycle of a wrap (``launch side 0 lane 1: write 0 fwd 0 sup 0 sub
+7 row 14, expected 1 0 0 7 70``). A probe in a copy of the bench, which
+reads the fetch's remaining count, found 11 fetch reads with 0 entries
+remaining in ``test=length``, in 11 of its 24 trials, and none in
+``test=random``. Both runs pass on the RTL. On a hand-made copy of the RTL
+with the mutant, ``test=length`` fails and ``test=random`` passes. Sign-off
+does not count an extra bench at a release, where the top's runs alone give
+29 of 30 and 20 of 20.
 
 Models
 ------

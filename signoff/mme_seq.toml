@@ -63,6 +63,12 @@ model = ["rtl/sram/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/sram/fakeram7_64x28.sv"]
 
+# Sequencer alone, with LENGTH written while running, which the top refuses
+[[extra_bench]]
+top = "mme_seq_tb"
+files = ["tb/mme_seq_tb.sv", "model/mme_ref.sv", "rtl/mme_bank.sv", "rtl/mme_bank_lane.sv"]
+plusargs = ["+test=length", "+test=random +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

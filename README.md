@@ -26,10 +26,13 @@ passing runs on the same GDS and RTL. The project's own flat timing across
 the hierarchy still misses by a few picoseconds on three paths (see Open).
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
-report, a review finding or a failing test. Since then one change has been
-made: commit a29477f chains the partitions' scan segments in the top's RTL,
-with lockup latches between banks, because the routed top's equivalence and
-RTL checks found 16 partition scan inputs wired otherwise than in the RTL.
+report, a review finding or a failing test. Since then two changes have been
+made:
+
+| Commit | Level | Change | Reason |
+|---|---|---|---|
+| a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
+| 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
 
 | Target | Limit | Bank (run r15) | Sequencer (run r19) | Top (run r20, eco7) |
 |---|---|---|---|---|

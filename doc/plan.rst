@@ -488,6 +488,48 @@ the top, because the drops of the levels add. The SRAMs count 4 mW for each
 pads on M9 at a 50 um pitch for each rail, modelled as source points over each
 pad's footprint.
 
+Top closure in the flow
+-----------------------
+
+The top closes in its own flow. Each repair class is made in the stage
+where its cause lies:
+
+============================= =================================================
+Class                         Where it is repaired
+============================= =================================================
+Hold between ``core_clk`` and After the tree and after global routing, by
+``axi_clk``                   ``flow/scripts/corner_repair.tcl`` in sessions of
+                              one corner each (slow, fast, then slow again).
+                              With both corners in one session, ``axi_clk``
+                              takes the slow corner's latency up to its gate at
+                              the fast corner too, so only those sessions leave
+                              hold between the two clocks out.
+Gated clocks in shift mode    Every stage reads run-time copies of the kit's
+                              sequential Liberty without the clock gates'
+                              "when" condition, as sign-off times them.
+Port pins against a bank      The south pin region is found before pin
+                              placement from the banks' placed outlines, 1 um
+                              inside the channels (``flow/scripts/top_pins.tcl``).
+Slew of long nets             The slow sessions after global routing repair
+                              slew and capacitance to 70% and 90% of their
+                              limits before detailed routing.
+Port-register skew            The tree script gives each port register more
+                              than 20 ps before its clock's mean arrival
+                              delay buffers ahead of its clock pin.
+Partition clock pins          The tree script brings them within 20 ps of the
+                              latest, with the first buffer of a pin halfway
+                              along the tree's wire to it.
+============================= =================================================
+
+The partitions take the core reset from the top's reset register, whose hop
+across the channels takes about 250 ps at FF. Their reset input has a
+minimum budget of 100 ps, which the top's hold repair holds the hop to, so a
+partition needs no hold buffer on it. The sequencer's unregistered
+``rd_ready`` and its scan inputs have a minimum budget of -20 ps, because
+across the hierarchy they are timed from the mean clock arrival over every
+port register of the engine, which the sequencer's own registers follow by up
+to 15 ps at SS.
+
 Repair after routing
 --------------------
 

@@ -74,16 +74,24 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
 # Repair at one corner after the tree and after global routing
 # A level that names FLOW_CORNER_REPAIR gets flow/scripts/corner_repair.tcl
 # on its 4_cts and 5_1_grt databases, each time the stage before has been
-# made again: a slow session, a fast one, and a slow one again, because the
-# fast session's hold cells drove up to 356 ps of slew at SS (limit 320). The top needs it for hold
-# between the core and AXI clocks, which two-corner sessions cannot time.
+# made again, in the sessions that it lists as corner and mode: slow
+# (slew, capacitance, setup and hold) and fast (hold) against the flow's
+# constraints, hold against the shift-mode constraints, and a last slow
+# session, because fast sessions' hold cells drove up to 356 ps of slew at
+# SS (limit 320). In shift mode the AXI inputs count from another reference
+# register than in the flow's constraints, and the routed top missed hold on
+# 73 of them by up to 23 ps in a trial without the shift sessions.
+FLOW_CORNER_PASSES_mme_top = slow:func fast:func fast:shift slow:shift slow:func
 flow_corner_step = r=$(call flow_results,$(1)); \
   if [ ! -e $$$$r/$(2).corners -o $$$$r/$(2).odb -nt $$$$r/$(2).corners ]; then \
     pass=0; \
-    for corner in slow fast slow; do \
-      pass=$$$$((pass + 1)); \
-      $$(MAKE) $$(call flow_args,$(1)) CORNERS=$$$$corner CORNER_STAGE=$(2) \
-        RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_repair.tcl RUN_LOG_NAME_STEM=$(2)_corner$$$${pass}_$$$$corner run || exit 1; \
+    for session in $(FLOW_CORNER_PASSES_$(1)); do \
+      pass=$$$$((pass + 1)); corner=$$$${session%:*}; mode=$$$${session/*:/}; \
+      constraints=$(FLOW_SDC_DIR)/$(1).sdc; \
+      if [ $$$$mode = shift ]; then constraints=$(FLOW_SDC_DIR)/$(1)_shift.sdc; fi; \
+      $$(MAKE) $$(call flow_args,$(1)) CORNERS=$$$$corner CORNER_STAGE=$(2) CORNER_MODE=$$$$mode \
+        CONSTRAINTS_FILE=$$$$constraints RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_repair.tcl \
+        RUN_LOG_NAME_STEM=$(2)_corner$$$${pass}_$$$${corner}_$$$$mode run || exit 1; \
     done; \
     touch $$$$r/$(2).corners; \
   fi
@@ -171,7 +179,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_REFINISH_RULES,$(level))))
 # clock delays (ECO_CLOCK_DELAYS); the fast round then repairs hold with
 # ECO_HOLD_MARGIN to spare, against the flow's constraints and, where the
 # level names them, its shift-mode constraints (ECO_SHIFT_CONSTRAINTS) in a
-# round of its own. Only the last round routes in detail, the longest step.
+# round of its own. Only the last round routes in detail, the longest step,
+# and only the nets that the rounds touched: each earlier round leaves the
+# list of them beside its database (6_eco_*_touched_nets.txt), and the last
+# one records the nets that it routed again (6_1_fill_rerouted_nets.txt).
 # ORFS's final report and GDS steps finish the variant ECO_VARIANT by their
 # do- targets, which ignore file dates, because the variant holds none of
 # the earlier stages that their file rules ask for.
@@ -186,14 +197,11 @@ ECO_PARASITICS ?=
 
 # The top's ECO settings
 # Its shift mode times hold on scan paths between the AXI and core registers
-# that the flow's constraints do not. Its chain 4 ends on u_control's
-# load_rdata[20], a port register whose gated clock branch arrived 162 ps
-# before the other core port register's (run r18); two buffers delay it.
+# that the flow's constraints do not. Port-register skew and the south ports'
+# clearance from the banks are settled in the base flow (the tree script and
+# flow/scripts/top_pins.tcl), so the top names no ECO_CLOCK_DELAYS or
+# ECO_PORT_CLEARANCE.
 ECO_SHIFT_CONSTRAINTS_mme_top = $(FLOW_SDC_DIR)/mme_top_shift.sdc
-ECO_CLOCK_DELAYS_mme_top = u_control/load_rdata*20* 2
-# Its south ports begin at the east side of bank u_bank2, where scan_in[5],
-# 48 nm from it, kept an M4 spacing marker through every route (run r18).
-ECO_PORT_CLEARANCE_mme_top = 0.5
 flow_variant = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 flow_eco_args = $(call flow_args,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 flow_eco_round = $(call flow_eco_args,$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl \
@@ -210,10 +218,10 @@ flow-$(1)-eco:
 	$$(MAKE) $$(call flow_eco_round,$(1)) CORNERS=slow ECO_FROM=$(ECO_FROM) ECO_SOURCE=6_final \
 	  ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 ECO_CLOCK_DELAYS="$(ECO_CLOCK_DELAYS_$(1))" RUN_LOG_NAME_STEM=6_eco_slow run
 	$$(MAKE) $$(call flow_eco_round,$(1)) CORNERS=fast ECO_FROM=$(ECO_VARIANT) ECO_SOURCE=6_eco_slow \
-	  $(if $(ECO_SHIFT_CONSTRAINTS_$(1)),ECO_RESULT=6_eco_fast_func ECO_SKIP_ROUTE=1,ECO_RESULT=6_1_fill ECO_FORCE_ROUTE=1) \
+	  $(if $(ECO_SHIFT_CONSTRAINTS_$(1)),ECO_RESULT=6_eco_fast_func ECO_SKIP_ROUTE=1,ECO_RESULT=6_1_fill) \
 	  RUN_LOG_NAME_STEM=6_eco_fast_func run
 	$(if $(ECO_SHIFT_CONSTRAINTS_$(1)),$$(MAKE) $$(call flow_eco_round,$(1)) CORNERS=fast ECO_FROM=$(ECO_VARIANT) \
-	  ECO_SOURCE=6_eco_fast_func ECO_RESULT=6_1_fill ECO_FORCE_ROUTE=1 \
+	  ECO_SOURCE=6_eco_fast_func ECO_RESULT=6_1_fill \
 	  CONSTRAINTS_FILE=$(ECO_SHIFT_CONSTRAINTS_$(1)) RUN_LOG_NAME_STEM=6_eco_fast_shift run)
 	$$(MAKE) $$(call flow_eco_args,$(1)) do-6_report
 	cp $(call flow_variant,$(1),$(ECO_VARIANT))/6_1_fill.sdc $(call flow_variant,$(1),$(ECO_VARIANT))/6_final.sdc

@@ -4,8 +4,10 @@
 # too. Those sessions leave hold between the core and AXI clocks out, and
 # this step repairs it with one corner loaded, as sign-off times it. It runs
 # on the tree's database (CORNER_STAGE = 4_cts) and on the global routes
-# (5_1_grt), and rewrites the stage's database. A slow session repairs
-# slew, capacitance, setup and hold, a fast session hold.
+# (5_1_grt), and rewrites the stage's database. A slow session against the
+# flow's constraints repairs slew, capacitance, setup and hold, the others
+# hold alone, against the constraints that CONSTRAINTS_FILE names (the flow's,
+# or the shift mode's).
 source $::env(SCRIPTS_DIR)/util.tcl
 set step_start [clock seconds]
 set stage $::env(CORNER_STAGE)
@@ -17,7 +19,11 @@ if { $stage != "4_cts" && $stage != "5_1_grt" } {
   error "Corner repair: stage 4_cts or 5_1_grt, not $stage"
 }
 set routed [expr { $stage == "5_1_grt" }]
-puts "Corner repair: $step_corner corner on $stage"
+set step_mode $::env(CORNER_MODE)
+if { $step_mode != "func" && $step_mode != "shift" } {
+  error "Corner repair: mode func or shift, not $step_mode"
+}
+puts "Corner repair: $step_corner corner, $step_mode constraints, on $stage"
 
 # Read the stage's database at one corner
 source_env_var_if_exists PLATFORM_TCL
@@ -47,7 +53,7 @@ proc report_step { label } {
     [sta::format_time [sta::worst_slack_cmd min] 1] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_step "$step_corner $stage before"
+report_step "$step_corner $step_mode $stage before"
 
 # Repair at this corner
 # Hold repair takes the HB delay cells, which the platform bars.
@@ -56,7 +62,8 @@ unset_dont_use [get_lib_cells */HB*]
 if { $routed } {
   global_route -start_incremental
 }
-if { $step_corner == "slow" } {
+# Shift mode runs at 100 MHz, so its sessions repair hold alone.
+if { $step_corner == "slow" && $step_mode == "func" } {
   repair_design_helper
   repair_timing_helper -setup
 }
@@ -69,7 +76,7 @@ if { $routed } {
 } else {
   estimate_parasitics -placement
 }
-report_step "$step_corner $stage after"
+report_step "$step_corner $step_mode $stage after"
 report_check_types -max_slew -max_capacitance -violators
 
 # Connect new cells and write the stage again

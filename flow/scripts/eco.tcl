@@ -31,6 +31,21 @@ if { $::env(FLOW_VARIANT) == "base" || [file normalize $source_odb] == [file nor
 if { ![file exists $source_odb] } {
   error "ECO: no source database $source_odb"
 }
+
+# Find the nets that earlier rounds left to route
+# A round that does not route writes the nets that it and the rounds before
+# it touched beside its database, and the next round starts from that list.
+# Only a routed source may come without one.
+set carried_file $source_dir/${source_stage}_touched_nets.txt
+set touched_file $::env(RESULTS_DIR)/${result_stage}_touched_nets.txt
+set carried [list]
+if { [file exists $carried_file] } {
+  set stream [open $carried_file]
+  set carried [split [string trim [read $stream]] "\n"]
+  close $stream
+} elseif { $source_stage ni { 6_final 6_1_fill } } {
+  error "ECO: $source_variant/$source_stage is no routed stage and has no list of touched nets ($carried_file)"
+}
 puts "ECO: $round_corner corner, $source_variant/$source_stage to $::env(FLOW_VARIANT)/$result_stage"
 
 # Time gated clocks as sign-off does
@@ -57,12 +72,13 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 }
 
 # Route globally and annotate the source's parasitics
-# The resizer updates the global routes of the nets that it changes. With
-# the router's incremental mode already open around repair, it stopped on
-# those updates (RSZ-0074, GRT-0703), so the incremental mode is opened only
-# around legalization below. The placement estimate gives repair a source
-# for the nets that it changes. Sign-off's extraction of this corner is read
-# where ECO_SPEF gives it.
+# The global router routes only nets without wires, here the nets that
+# earlier rounds made. The resizer updates the global routes of the nets
+# that it changes. With the router's incremental mode already open around
+# repair, it stopped on those updates (RSZ-0074, GRT-0703), so the
+# incremental mode is opened only around legalization below. The placement
+# estimate gives repair a source for the nets that it changes. Sign-off's
+# extraction of this corner is read where ECO_SPEF gives it.
 set spef [eco_setting ECO_SPEF $source_dir/$source_stage.spef]
 if { ![file exists $spef] } {
   error "ECO: no parasitics $spef"
@@ -127,12 +143,46 @@ proc report_round { label } {
 report_round "$round_corner before"
 
 # Record each net's pins and each cell's place
+# A pin is recorded by its cell's place, orientation and outline and by the
+# pin's own shapes, not by the cell's name. A resize to a cell with the same
+# outline and pin shapes then leaves the net's wires valid.
 set block [ord::get_db_block]
+set ::pin_shapes [dict create]
+proc pin_shapes { master } {
+  set name [$master getName]
+  if { ![dict exists $::pin_shapes $name] } {
+    set pins [dict create]
+    foreach mterm [$master getMTerms] {
+      set shapes [list]
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          set layer_name [expr { $layer == "NULL" ? "via" : [$layer getName] }]
+          lappend shapes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set pins [$mterm getName] [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+    }
+    dict set ::pin_shapes $name $pins
+  }
+  return [dict get $::pin_shapes $name]
+}
 proc net_pins { net } {
   set pins [list]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    set mterm [[$iterm getMTerm] getName]
+    lappend pins [list [$inst getName]/$mterm [dict get [pin_shapes [$inst getMaster]] $mterm] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    set shapes [list]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$bterm getName] [lsort $shapes]]
   }
   return [lsort $pins]
 }
@@ -233,7 +283,7 @@ if { $round_corner == "fast" } {
 }
 
 # Keep ports clear of the blocks' sides where the level asks for it
-# The last round's route, which starts from scratch, then wires them anew.
+# Their nets count as touched, so the last round's route wires them anew.
 if { [eco_setting ECO_PORT_CLEARANCE ""] != "" } {
   source $::env(FLOW_SCRIPTS)/eco_ports.tcl
   move_ports_clear $::env(ECO_PORT_CLEARANCE)
@@ -268,13 +318,36 @@ if { $held_failed } {
 }
 check_placement -verbose
 
+# Find the nets whose pins changed or moved
+# Nets that repair removed drop out of the list.
+set touched [dict create]
+foreach name $carried {
+  if { [$block findNet $name] != "NULL" } {
+    dict set touched $name 1
+  }
+}
+set carried_count [dict size $touched]
+set round_count 0
+foreach net [routed_nets $block] {
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] } {
+    incr round_count
+    dict set touched $name 1
+  }
+}
+puts "ECO: $round_count nets touched in this round, [dict size $touched] to route with $carried_count left by earlier rounds"
+
 # Leave routing to a later round where asked
 # Rounds at both corners and in both modes can then share one detailed
 # route, the longest step of a round: the database is written legalized,
-# with the source's wires on unchanged nets, and the next round reads it.
+# with the source's wires on every net, and the next round reads it with
+# the list of nets whose wires no longer fit their pins.
 if { [eco_setting ECO_SKIP_ROUTE 0] } {
   global_route -end_incremental
   report_round "$round_corner after, not routed"
+  set stream [open $touched_file w]
+  puts -nonewline $stream [join [lsort [dict keys $touched]] "\n"]
+  close $stream
   write_db $result_odb
   set source_sdc $source_dir/$source_stage.sdc
   if { ![file exists $source_sdc] && $source_stage == "6_final" } {
@@ -285,42 +358,51 @@ if { [eco_setting ECO_SKIP_ROUTE 0] } {
   exit
 }
 
-# Count the nets whose pins changed or moved
-set changed 0
-foreach net [routed_nets $block] {
-  set name [$net getName]
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net] } {
-    incr changed
+# Destroy the wires of the touched nets only
+# The detailed router keeps every other net's wires, and routes the nets
+# without wires along the guides that the global route gave them.
+proc terminal_count { net } {
+  return [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }]
+}
+set rerouted [dict create]
+set new_nets 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wired [expr { [$net getWire] != "NULL" }]
+  if { $wired } {
+    odb::dbWire_destroy [$net getWire]
   }
-}
-puts "ECO: $changed nets changed"
-# Earlier rounds that left routing to this one changed nets of their own
-if { $changed == 0 && [eco_setting ECO_FORCE_ROUTE 0] } {
-  set changed 1
-}
-
-# Destroy every signal wire where a net changed
-# On the routed bank, detailed routing of only the changed nets took as
-# long as a whole route, stopped on a scan enable pin without an access
-# point (DRT-1231) on a net that the round had not touched, and after that
-# net's wires were destroyed ended at 199 markers. With every wire gone the
-# router works from the guides as in the flow's own route. A round that
-# changed no net keeps the source's routing.
-if { $changed > 0 } {
-  foreach net [routed_nets $block] {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  if { [terminal_count $net] >= 2 } {
+    dict set rerouted $name 1
+    if { !$wired } {
+      incr new_nets
     }
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${result_stage}_congestion_incremental.rpt
+set signal_nets 0
+foreach net [routed_nets $block] {
+  if { [terminal_count $net] >= 2 } {
+    incr signal_nets
+  }
+}
+puts "ECO: [dict size $rerouted] touched nets to route ($new_nets new) of $signal_nets signal nets"
 
-# Route globally afresh once every wire is gone
-# Nets that repair makes before the incremental mode opens get no guides of
-# their own: at the top, 19 nets of hold buffers ahead of output buffers
-# were left unrouted by the detailed router.
-if { $changed > 0 } {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/${result_stage}_congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# Route the nets without wires globally
+# The incremental mode gives no guides to nets made before it opened: at
+# the top, 19 nets of hold buffers ahead of output buffers were left
+# unrouted by the detailed router. The global router takes only the nets
+# without wires, so this route covers exactly the touched nets.
+global_route -congestion_report_file $::env(REPORTS_DIR)/${result_stage}_congestion_final.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set unguided 0
+foreach name [dict keys $rerouted] {
+  if { [llength [[$block findNet $name] getGuides]] == 0 } {
+    incr unguided
+    puts "ECO: touched net $name has no guides"
+  }
+}
+if { $unguided > 0 } {
+  error "ECO: $unguided touched nets have no guides"
 }
 
 # Route with the flow's settings
@@ -333,21 +415,74 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if { $changed > 0 } {
-  detailed_route {*}$route_args
+
+# Free the nets of pins that lose their access, and route again
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the round did not touch, ten minutes into a route. That net's wires
+# are destroyed too, and the route starts again.
+set ::freed_nets [dict create]
+proc route_freeing_pins { route_args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
+    set ::route_log ""
+    if { ![catch { tee -variable ::route_log [list detailed_route {*}$route_args] } message] } {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $::route_log]
+    if { [llength $pins] == 0 } {
+      error $message
+    }
+    set freed 0
+    foreach { line pin } $pins {
+      if { [string match PIN/* $pin] } {
+        set term [$block findBTerm [string range $pin 4 end]]
+      } else {
+        set term [$block findITerm $pin]
+      }
+      if { $term == "NULL" || [$term getNet] == "NULL" } {
+        error "ECO: the router names pin $pin, which has no net"
+      }
+      set net [$term getNet]
+      if { [$net getWire] == "NULL" } {
+        error "ECO: pin $pin of net [$net getName], which has no wires, has no access point"
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set ::freed_nets [$net getName] 1
+      incr freed
+      puts "ECO: pin $pin has no access point, wires of net [$net getName] destroyed"
+    }
+    puts "ECO: detailed route $attempt stopped on DRT-1231, $freed more nets to route"
+  }
+  error "ECO: detailed route stopped on DRT-1231 five times"
+}
+
+# Route the touched nets in detail
+set route_start [clock seconds]
+if { [dict size $rerouted] > 0 } {
+  route_freeing_pins $route_args
   set markers [drt::detailed_route_num_drvs]
 }
 
 # Repair antennas on the new wires
-if { $changed > 0 && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+if { [dict size $rerouted] > 0 && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set antenna_rounds 0
   while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     repair_antennas
-    detailed_route {*}$route_args
+    route_freeing_pins $route_args
     set markers [drt::detailed_route_num_drvs]
     incr antenna_rounds
   }
 }
+set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
+foreach name [dict keys $::freed_nets] {
+  dict set rerouted $name 1
+}
+puts [format "ECO: %d nets freed for pin access (DRT-1231), detailed route %.1f minutes" \
+  [dict size $::freed_nets] $route_minutes]
+puts "ECO: nets_rerouted [dict size $rerouted] of $signal_nets"
+set stream [open $::env(RESULTS_DIR)/${result_stage}_rerouted_nets.txt w]
+puts -nonewline $stream [join [lsort [dict keys $rerouted]] "\n"]
+close $stream
 if { ![design_is_routed] } {
   # Name the nets left without wires, and keep the database for a look
   set unrouted 0
@@ -388,10 +523,10 @@ write_spef $::env(RESULTS_DIR)/$result_stage.spef
 read_spef -corner $round_corner $::env(RESULTS_DIR)/$result_stage.spef
 read_constraints
 report_round "$round_corner after"
-if { $changed > 0 } {
+if { [dict size $rerouted] > 0 } {
   puts "ECO $round_corner after: $markers router markers"
 } else {
-  puts "ECO $round_corner after: no net changed, so the source's routing stands"
+  puts "ECO $round_corner after: no net touched, so the source's routing stands"
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -119,6 +119,8 @@ $(FLOW_UNGATED_DIR)/done: $(FLOW_ROOT)/flow/scripts/ungated_liberty.tcl
 	  tclsh /dev/stdin $(FLOW_SEQ_LIBS)
 	touch $@
 $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/constraints.sdc): | $(FLOW_UNGATED_DIR)/done
+.PHONY: flow-ungated
+flow-ungated: $(FLOW_UNGATED_DIR)/done
 
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, because with

@@ -25,7 +25,9 @@ step() {
   fi
 }
 
-# Build and sign off the partitions side by side, then the top
+# Write the run-time Liberty copies once, then build and sign off the
+# partitions side by side, and the top
+step "run-time Liberty" make flow-ungated
 step "partitions built and signed off" make -j 2 signoff-mme_bank signoff-mme_seq
 step "top built and signed off" make signoff-mme_top
 

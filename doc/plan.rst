@@ -458,7 +458,18 @@ OPQ_DEPTH 20), SRAMs included, and 1,608 of the top's own, 82,680 in all
 partition and 105,000 in all. The banks hold no address logic, and the
 sequencer stores only the 13 offset bits that reach an address, so the
 planned size is now the synthesized count. OPQ_DEPTH is at the top of its
-range, which brings the count nearest the estimate.
+range, which brings the count nearest the estimate. Nothing is padded and no
+function is left out to reach it.
+
+============================== ==================== ==========================
+Size                           Cells                Setting
+============================== ==================== ==========================
+First estimate                 105,000              none
+Planned, corrected             85,000               OPQ_DEPTH 20
+Measured, synthesized          85,088               OPQ_DEPTH 20
+(sign-off records of runs
+r15, r19 and r20)
+============================== ==================== ==========================
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -533,27 +544,32 @@ to 15 ps at SS.
 Repair after routing
 --------------------
 
-Hold between ``core_clk`` and ``axi_clk``, and the slew and setup that
-routing leaves, are repaired on the routed database by
-``make flow-LEVEL-eco``. The stage runs ``flow/scripts/eco.tcl`` in rounds,
-each in an OpenROAD session that loads one corner's Liberty only. With both
-corners in one session, ``axi_clk`` takes the slow corner's latency up to its
-gate at the fast corner too, so the flow's constraints leave hold between the
-two clocks out. The rounds time those paths at one corner, as sign-off does.
+Whatever the flow leaves is repaired by at most one ECO stage on the routed
+database, ``make flow-LEVEL-eco``. ``make signoff`` runs it on the top only
+where sign-off's timing and electrical checks of the routed base fail
+(``top-closure`` in the Makefile). The stage runs ``flow/scripts/eco.tcl``
+in rounds, each in an OpenROAD session that loads one corner's Liberty only,
+for the reason given in *Top closure in the flow*.
 
 The slow round repairs slew and capacitance to the flow's margins, and
 setup. The fast round then repairs hold to a margin of ``ECO_HOLD_MARGIN``
 (15 ps unless you give another) and may use the kit's HB delay cells, and at
 the top a second fast round does the same against the shift-mode
 constraints. Each round holds every unchanged cell in place while the new
-and resized cells are legalized. Only the last round routes in detail. It
-destroys every signal wire, routes the block globally and in detail from
-scratch, fills and connects the supplies, writes the result, and only then
-extracts it for its own report: extraction rewrites the wires in memory and
-drops the router's minimum-area patches. Variant eco3 of run r18 was
-written after its extraction, and sign-off then found 2,407 minimum-area
-errors on M2 and 2,206 V1 enclosures that its router had not counted; its
-database held none of the patches that the base variant holds (4,005).
+and resized cells are legalized, and records the nets that it touched: a
+net whose pins changed, or whose cells moved or took another outline. A
+resize to a cell of the same outline and pins needs no new wire. The list
+goes from round to round beside the database. Only the last round routes in
+detail, and only those nets: it destroys their wires, routes them globally
+and in detail around the wires that stay, fills and connects the supplies,
+and writes ``nets_rerouted`` to its log (``ECO: nets_rerouted 329 of
+3903`` on a trial from run r18's routed top). Where the router stops on a
+pin without an access point, the nets of those pins are routed again too,
+up to five times. The round writes its result and only then extracts it
+for its own report: extraction rewrites the wires in memory and drops the
+router's minimum-area patches. Variant eco3 of run r18 was written after
+its extraction, and sign-off then found 2,407 minimum-area errors on M2 and
+2,206 V1 enclosures that its router had not counted.
 
 Each round reads parasitics for the nets that it has not changed: the flow's
 own extraction of the source variant, or, with ``ECO_PARASITICS``, sign-off's
@@ -563,36 +579,31 @@ variant of their own, next to a copy of the source's netlist, and the flow's
 final report and GDS steps complete it::
 
    make flow-mme_top-eco ECO_FROM=base ECO_VARIANT=eco FLOW_CORES=8 \
-     ECO_PARASITICS=$PWD/build/signoff_top_base/parasitics/SS.spef
+     ECO_PARASITICS=$PWD/build/signoff-top-base/parasitics/SS.spef
 
 This gives ``6_final.odb`` and ``6_final.gds`` in
 ``build/flow/mme_top/results/asap7/mme_top/eco/``. The base variant is only
 read, so make can still rebuild it.
 
-Every round reads the kit's sequential Liberty through run-time copies
-whose clock gates pass the clock whatever their enables
-(``flow/scripts/ungated_liberty.tcl``). The kit's ICG model passes a rising
-edge only "when" ENA or SE is high, so with the test enable held at 1 in
-shift mode OpenSTA left every gated register untimed, and the ports'
-budgets took another reference register than sign-off's. At the top the
-rounds also move port pins that stand within ``ECO_PORT_CLEARANCE``
-(0.5 um) of a hardened block's side along the die's edge to the nearest
-free track (``flow/scripts/eco_ports.tcl``), and the clock delays that the
-slow round makes are not made twice.
+On the trial from run r18's routed top (four threads), the touched-net
+route took 33.6 minutes against 38.1 for a route from scratch of the same
+repairs, because the detailed router's first passes visit every region of
+the die whatever needs routing. It routed 329 of 3,903 nets, and 3,531
+untouched nets kept their wires. Both ended at 0 markers, and sign-off's
+routing, parasitics, clocks and electrical checks passed on it.
 
-A route from scratch moves long nets' coupling, so the last route can leave
-a pin over the slew limit that no round saw. ``make flow-LEVEL-eco-vt``
-mends that without a wire: on sign-off's extraction of the routed variant,
-each violating pin's driver takes the SLVT cell of the same outline and
-pins (``flow/scripts/eco_vt.tcl``), and the round stops if a pin stays over
-the limit or a driver has no such twin. Every level's final stage does
-the same for clock pins (``flow/scripts/clock_slew_vt.tcl``): a session of
-its own extracts the routed database at the typical corner, and each clock
-pin over ``CLOCK_SLEW_BAR`` (57 ps, 3 ps inside sign-off's limit) has its
-driver swapped. On run r17's routed sequencer it found the one pin that
-sign-off had reported, ``u_rdq/has_word_q[6]`` at 61.9 ps. Run r20
-(record *Closure of the sequencer and the top*) took the top through four
-such variants, eco4 to eco7.
+Every level's final stage swaps the driver of each clock pin over
+``CLOCK_SLEW_BAR`` (57 ps at the typical corner, 3 ps inside sign-off's
+limit) for the SLVT cell of the same outline and pins
+(``flow/scripts/clock_slew_vt.tcl``), which changes no wire. A session of
+its own extracts the routed database at the typical corner, because
+extraction in the final stage would rewrite the wires that it writes. On
+run r17's routed sequencer it found the one pin that sign-off had reported,
+``u_rdq/has_word_q[6]`` at 61.9 ps. ``make flow-LEVEL-eco-vt`` does the
+same for data pins over their slew limit on sign-off's extraction of a
+routed variant. Run r20 (record *Closure of the sequencer and the top*) took
+the top through four ECO variants, eco4 to eco7, each routed from scratch,
+before the repairs moved into the flow.
 
 An earlier form of the stage, with the fast round first and a detailed route
 in each round, was run on the routed bank (variant ``eco_trial``, four
@@ -626,7 +637,8 @@ is judged only by sign-off. A first
 run with a 40 ps margin added 1,160 HB4 cells for 1,420 endpoints. Routing
 only its changed nets took as long as a whole route, stopped on a scan enable pin without an access point (DRT-1231) on a
 net that the round had not touched, and ended at 199 markers after that net
-was routed again, so the stage now routes every net afresh. The final report
+was routed again. The stage routed every net afresh after that run, until
+the touched-net route above. The final report
 of ``eco_trial`` found every supply connected, and its GDS was written.
 Sign-off has not been run on it, because the bank's sign-off configuration
 names only the base variant.

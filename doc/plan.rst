@@ -461,15 +461,14 @@ planned size is now the synthesized count. OPQ_DEPTH is at the top of its
 range, which brings the count nearest the estimate. Nothing is padded and no
 function is left out to reach it.
 
-============================== ==================== ==========================
-Size                           Cells                Setting
-============================== ==================== ==========================
-First estimate                 105,000              none
-Planned, corrected             85,000               OPQ_DEPTH 20
-Measured, synthesized          85,088               OPQ_DEPTH 20
-(sign-off records of runs
-r15, r19 and r20)
-============================== ==================== ==========================
+====================== ======= ==============================================
+Size                   Cells   Setting and source
+====================== ======= ==============================================
+First estimate         105,000 none
+Planned, corrected     85,000  OPQ_DEPTH 20
+Measured, synthesized  85,088  OPQ_DEPTH 20; sign-off's synthesized cells of
+                               runs r15, r19 and r20, four banks counted
+====================== ======= ==============================================
 
 Bank partition
 ~~~~~~~~~~~~~~

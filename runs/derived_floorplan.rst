@@ -12,19 +12,19 @@ Figures come from ``make flow-LEVEL-report STAGE=...`` (worst slack over the
 slow and fast corners, placement parasitics; propagated clocks after the
 tree) and from the cell areas of each database.
 
-========== ========= ========= =========== ========== ========== =========
-Level      Outline   Stage     Cells       Utilization Setup WNS Hold WNS
+========== ========= ========= =========== =========== ========== =========
+Level      Outline   Stage     Cells       Utilization Setup WNS  Hold WNS
            um                  um2
-========== ========= ========= =========== ========== ========== =========
-mme_bank   145.152   placed    1,576       55%        +66.9 ps   n/a
+========== ========= ========= =========== =========== ========== =========
+mme_bank   145.152   placed    1,576       55%         +66.9 ps   n/a
            x 90.72
-mme_seq    59.184    placed    3,951       52%        +35.8 ps   n/a
+mme_seq    59.184    placed    3,951       52%         +35.8 ps   n/a
            x 181.44
-mme_bank   146.016   placed    1,581       55%        +74.5 ps   n/a
-           x 90.72   tree      1,733       56%        +29.8 ps   +7.1 ps
-mme_seq    57.456    placed    3,949       54%        +22.3 ps   n/a
-           x 181.44  tree      4,196       56%        +8.0 ps    +13.6 ps
-========== ========= ========= =========== ========== ========== =========
+mme_bank   146.016   placed    1,581       55%         +74.5 ps   n/a
+           x 90.72   tree      1,733       56%         +29.8 ps   +7.1 ps
+mme_seq    57.456    placed    3,949       54%         +22.3 ps   n/a
+           x 181.44  tree      4,196       56%         +8.0 ps    +13.6 ps
+========== ========= ========= =========== =========== ========== =========
 
 The top was placed on views of the partitions taken after their clock tree
 (``ABSTRACT_SOURCE=4_cts``). Its worst setup slack at placement is -29.5 ps

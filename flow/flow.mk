@@ -24,10 +24,13 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The level's SDC is read through a copy in which ORFS cannot find the period.
 FLOW_PERIOD_PS = 1111
 
+# ORFS's rules need one job at a time: under a parallel make its floorplan
+# stage stops (no rule to make 2_1_floorplan.sdc), so each call to it runs
+# with -j1 whatever the caller's -j.
 flow_work = $(FLOW_BUILD)/$(1)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_views = $(FLOW_BUILD)/$(1)/views
-flow_args = -f $(FLOW_HOME)/Makefile \
+flow_args = -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call flow_work,$(1)) \
   FLOW_BUILD=$(FLOW_BUILD) \

@@ -29,6 +29,11 @@ step() {
 # partitions side by side, and the top
 step "run-time Liberty" make flow-ungated
 step "partitions built and signed off" make -j 2 signoff-mme_bank signoff-mme_seq
+if [ ! -f build/flow/mme_bank/views/mme_bank.lef ] || [ ! -f build/flow/mme_seq/views/mme_seq.lef ]; then
+  echo "FAIL  the partitions' views are missing, so nothing after them was run" >> "$summary"
+  cat "$summary"
+  exit 1
+fi
 step "top built and signed off" make signoff-mme_top
 
 # The project's own scripts

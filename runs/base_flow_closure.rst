@@ -1,0 +1,124 @@
+Closure in the base flow
+========================
+
+Runs r21 to r23 moved the repairs that run r20 had made in four ECO
+variants into the stages where their causes lie, and rebuilt every level
+from a clean checkout with ``make signoff``. Trials t3 and t4 and the ECO
+trial e1 ran on run r18's partition views and routed top, in build folders
+of their own, to judge the changes before the clean run.
+
+Bank with a reset budget (run r21)
+----------------------------------
+
+In run r20's flat timing the core reset missed setup by 15.8 ps at SS into
+``u_bank1/reset_n``, through the bank's own hold buffer on its reset input
+(HB4, 284 ps behind the top's 136 ps edge). The bank's flow had put it
+there to meet a minimum budget of 0. Run r21 rebuilt the bank (commit
+455f066, six threads) with a minimum of 50 ps on ``rst_n``.
+
+The bank still took a smaller hold buffer on the reset input:
+
+.. code-block:: text
+
+   HB4xp67_ASAP7_75t_R hold3852 (.A(rst_n), ...
+                  50.00  226.84 v input external delay
+   0.52   13.04   40.43  268.21 v hold3852/Y (HB4xp67_ASAP7_75t_R)
+                          66.97   slack (MET)            (hold, FF)
+
+The port budget counts from the register nearest the mean clock arrival
+(``buffer[341]``, 177 ps at FF), and the reset register is clocked 23 ps
+after it, more at SS. The minimum is now 100 ps for both partitions. The
+top's reset register and its buffered hop take about 250 ps at FF, and the
+top's hold repair holds the hop to the budget.
+
+Sign-off of run r21 (``signoff run signoff/mme_bank.toml --out
+build/signoff_bank_r21``, not recorded) failed two checks:
+
+- slack: setup -4.3 ps at SS from ``u_lane1/valid`` to the enable of clock
+  gate ``_22026_``, 1 of 2,802 endpoints. Run r15 had read +3.3 ps. Every
+  level now repairs setup with 10 ps to spare (``SETUP_SLACK_MARGIN``).
+- sdc: the configuration's reset budget was raised to 100 ps during the
+  run, and the bank had been built with 50 ps.
+
+Everything else passed, clock slew 49.9 ps at TT in the final stage's own
+query (no driver swapped), 0 router markers, die area 13,247 um2 against
+the goal of 13,300.
+
+Top trials on the earlier views (t3, t4)
+----------------------------------------
+
+Trial t3 built the top from synthesis with the new flow (four threads): the
+one-corner repair sessions after the tree and after global routing, the
+south pin region from the banks' placed outlines (158.680 to 237.464 um),
+the ungated Liberty from the first stage, and the port-register balance in
+the tree script, which delayed ``phase`` by one buffer and left the core
+port registers within 6.7 ps of their mean. Its sessions ran slow, fast and
+slow again against the flow's constraints, and after them one pin stayed
+over the slew limit at SS (below). The route ended at 0 markers. Sign-off's ``--only
+parasitics,slack,clocks,electrical,routing`` on it (not recorded):
+
+============================== ============================================
+Item                           Trial t3
+============================== ============================================
+Setup, func SS                 +2.8 ps (``rd_ready`` into ``u_seq``)
+Hold, func                     +36.8 ps SS, +6.2 ps FF
+Hold, shift                    -11.3 ps SS, -22.8 ps TT, -20.7 ps FF, on 73
+                               AXI inputs into ``u_axi_slave``
+Port-register skew             32.4 ps (limit 55.55)
+Clock-pin slew at TT           42.2 ps
+Routing, electrical, clocks    pass
+============================== ============================================
+
+In shift mode the AXI inputs count from another reference register than in
+the flow's constraints, so no session saw them. The sessions now also
+repair hold against the shift-mode constraints (slow func, fast func, fast
+shift, slow shift, slow func). A partition clock pin's first balance buffer
+stood at the pin, and its input read 330 ps of slew at SS after global
+routing (limit 320). It now stands halfway along the tree's wire.
+
+Trial t4 repeated the tree and the sessions with both changes. The
+sessions' own figures (placement parasitics after the tree, global routes
+after global routing):
+
+.. code-block:: text
+
+   Corner repair slow func 4_cts before: setup WNS 32.9 ps, 0 endpoints; hold WNS -45.5 ps, 2 endpoints
+   Corner repair slow func 4_cts after: setup WNS 32.9 ps, 0 endpoints; hold WNS 15.1 ps, 0 endpoints
+   Corner repair fast func 4_cts before: setup WNS 258.2 ps, 0 endpoints; hold WNS 1.9 ps, 0 endpoints
+   Corner repair fast func 4_cts after: setup WNS 258.2 ps, 0 endpoints; hold WNS 16.3 ps, 0 endpoints
+   Corner repair fast shift 4_cts before: setup WNS 1079.8 ps, 0 endpoints; hold WNS -20.1 ps, 73 endpoints
+   Corner repair fast shift 4_cts after: setup WNS 1079.8 ps, 0 endpoints; hold WNS 16.3 ps, 0 endpoints
+   Corner repair slow func 5_1_grt before: setup WNS 27.0 ps, 0 endpoints; hold WNS -5.9 ps, 1 endpoints
+   Corner repair fast func 5_1_grt before: setup WNS 256.0 ps, 0 endpoints; hold WNS -15.5 ps, 4 endpoints
+   Corner repair fast func 5_1_grt after: setup WNS 256.0 ps, 0 endpoints; hold WNS 15.9 ps, 0 endpoints
+   Corner repair slow func 5_1_grt after: setup WNS 26.1 ps, 0 endpoints; hold WNS 16.8 ps, 0 endpoints; 0 slew, 0 capacitance violations
+
+Its route was stopped, because the build folder's partitions began to
+rebuild from the changed constraints.
+
+Touched-net ECO stage (trial e1)
+--------------------------------
+
+The ECO stage now routes only the nets that its rounds touched. On run
+r18's routed base with sign-off's extraction of it, four threads, against
+the stage that routes from scratch on the same inputs:
+
+=============================== ================== ==================
+Item                            From scratch       Touched nets only
+=============================== ================== ==================
+Routing round                   38.1 min           33.6 min
+Nets routed                     3,903              329 (3,531 kept)
+Router markers after iterations 774, 68, 19, 0     1,167, 119, 108, 0
+Shift hold after the rounds     +16.7 ps           +15.9 ps
+Sign-off routing, parasitics,   pass, electrical   pass
+clocks, electrical              fails (337 ps of
+                                slew on one pin)
+Sign-off setup, func SS         0 ps               -8.4 ps (``rd_ready``,
+                                                   already -10.1 ps in
+                                                   the base)
+=============================== ================== ==================
+
+The detailed router's first passes visit every region of the die whatever
+needs routing, so the touched-net route saves only 12% of the time on this
+top. The retry for a pin without an access point (DRT-1231) did not occur
+and is not yet exercised.

@@ -441,7 +441,9 @@ Where requests meet
 Case                              Outcome
 ================================= ============================================
 Two operations, one sub-bank,     The younger waits one cycle (it issues after
-one cycle                         the older).
+one cycle                         the older). In the read-sharing revision two
+                                  reads of one word issue together (see
+                                  Read-sharing revision).
 Operation on a sub-bank whose     Waits until that slot has passed.
 read-modify-write writes back in
 its slot
@@ -479,6 +481,103 @@ stopping pass                     start takes the next operand in order.
 Beat of one operand               It adds one operand. The next beat's
                                   lower operand follows it in port order.
 Write entry with bit 10 set       No effect. No slot carries the flag.
+================================= ============================================
+
+Read-sharing revision
+---------------------
+
+The engine is delivered in two revisions. The base revision is the one
+described above. The read-sharing revision differs only where two reads of one
+word meet at issue. Its ports, registers, formats, stream rules and latency are
+those of the base revision. For the same program, descriptors and operands it
+returns the same data in every read slot, in the same port order, so only issue
+cycles, and with them the grouping of reads into beats, can differ.
+
+Issue of a shared read
+~~~~~~~~~~~~~~~~~~~~~~
+
+IR0 and IR1 are the two oldest operations not yet issued, IR0 the older. When
+both are reads of the same word address, IR1 issues in the same cycle as IR0,
+where the base revision holds it for one cycle. IR1 is then a *shared read*.
+All 13 bits of the word address are compared, so the two reads can belong to
+different memories and use different byte lanes and widths. Every other
+condition on IR1 stays as in the base revision: IR0 issues, the sub-bank is not
+busy, the read-return queue has an entry for each read, and the stop rule (see
+Start and stop) allows it.
+
+For a pair issued in cycle t, of which IR1 is a shared read:
+
+================== ==========================================================
+Port               What is seen
+================== ==========================================================
+``trc_issue``      ``11`` in cycle t+1, as for any two operations.
+Lane 0 to the      IR0's read in cycle t+1, with its forward tag when it has
+banks              one, as in the base revision.
+Lane 1 to the      ``valid`` is ``00`` on both sides (``bc_w1_valid``,
+banks              ``bc_e1_valid``) in cycle t+1. The other fields of lane 1
+                   carry no meaning then, as in every cycle in which its
+                   ``valid`` is ``00``.
+``ret_w1``,        No bank answers lane 1 for the shared read, so both are
+``ret_e1``         zero in cycle t+4.
+``rd_data``        The shared read has its own slot, after IR0's in port order.
+                   Its data is the word read for IR0, shifted and masked by
+                   the shared read's own byte lane and width, with its own
+                   memory id and end-of-cycle flag. It is on the link from
+                   cycle t+7 when ``rd_ready`` has been high, like any read.
+================== ==========================================================
+
+A pair of reads of one word therefore takes one issue cycle and one sub-bank
+access. The shared read takes its own read-return queue entry, so the queue
+fills exactly as in the base revision.
+
+Where reads of one word meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case gives IR0 and IR1 in one cycle. Cases not listed behave as in the
+base revision.
+
+================================= ============================================
+Case                              Outcome in the read-sharing revision
+================================= ============================================
+Two reads of one word, any        IR1 shares IR0's read and issues with it.
+memories, lanes and widths
+Same sub-bank, other words, any   IR1 waits one cycle, as in the base
+kinds                             revision.
+One word, one or both of them a   IR1 waits one cycle, as in the base
+write                             revision.
+Two reads in different sub-banks  They issue together as in the base
+                                  revision. They are never reads of one word,
+                                  because the sub-bank is ``word[4:0]``.
+Read, write and read of one word  The reads never meet at issue, because IR0
+in port order                     and IR1 are neighbours in port order. Each
+                                  pair waits one cycle as in the base
+                                  revision, and the second read sees the
+                                  write.
+Sub-bank held by a                IR0 waits, and IR1 with it. Both issue,
+read-modify-write in the slot     shared, in the first cycle in which the
+                                  sub-bank is free.
+Word written by a narrow write    IR0's read carries the forward tag and the
+one cycle earlier                 bank returns the merged word from its write
+                                  buffer on lane 0. Both reads return that
+                                  word. No tag of IR1 reaches the banks.
+Word written by a 64-bit write    No tag, as in the base revision. Both reads
+                                  return the word from the SRAM.
+Read-return queue with one free   IR0 issues alone. IR1 issues in a later
+entry (``rd_ready`` held low)     cycle on lane 0 and reads its sub-bank. A
+                                  read of the same word behind it can then
+                                  share it.
+Read-return queue full            Neither issues, as in the base revision.
+IR0 is entry L-1 and the issue    The stop comes first. IR1 issues nothing in
+stage sees RUN clear              that cycle, shared or not.
+IR1 is entry L-1 and the issue    IR1 issues with IR0, shared, and the stop
+stage sees RUN clear              lands after it.
+IR0 is entry L-1 and the issue    IR1 (entry 0 of the next pass) shares as in
+stage sees RUN set                any other cycle. The wrap does not separate
+                                  the pair.
+Three or more reads of one word   They share in pairs, in the order in which
+in a row                          they reach IR0 and IR1. A read that reaches
+                                  IR0 without a partner reads its sub-bank on
+                                  lane 0.
 ================================= ============================================
 
 Partition ports

@@ -284,6 +284,44 @@ next, and the write record and scoreboard treat them like any other. The
 compiler sets the end-of-cycle flag on the last read of the program, and the
 flag reaches the cluster with that read.
 
+Read-sharing revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The read-sharing revision is the base revision with one change order applied
+to the sequencer. Rule 2 becomes: IR1 issues only if IR0 issues, IR1 is valid,
+its sub-bank is not busy, its sub-bank differs from IR0's or both are reads of
+the same word, and, for a read, the read-return queue has a free entry after
+IR0's. IR1 is then a shared read, which sends nothing to the banks and takes
+IR0's word. The ports and their cycles are given in the interface document
+(*Interface of the design-memory engine*, section Read-sharing revision). The
+banks, the top and every register stay as they are, and the change is a patch
+to ``mme_seq_issue``, ``mme_seq_rdq`` and the wiring between them in
+``mme_seq``.
+
+Each pre-issue entry holds the flag that keeps IR1 behind IR0 (``SAME``). It
+is set when the operation enters the queue, by a compare with the operation
+ahead of it in port order: the youngest held entry for the older new
+operation, and the older new operation for the younger. The base revision
+compares the sub-banks (5 bits). The read-sharing revision also compares the
+whole word (13 bits) and the two kinds, and clears the flag for two reads of
+one word. IR1's ready flags are computed from these flags a cycle ahead and
+keep their form, so the issue decision (``issue0``, ``issue1`` and their
+copies) is unchanged. The word compare lies on the path from the descriptor
+SRAMs through the address adder into the ready flags.
+
+In the issue cycle IR1 can be in IR0's sub-bank only as a shared read, so a
+compare of the two issue registers' sub-banks marks it. The mark clears
+lane 1's valid bits in the launch registers and goes to the read-return queue.
+
+The shared read takes its own read-return queue entry at issue, like any
+read. Through the five return stages it carries lane 0's entry index instead
+of its own. Two reads issued in one cycle otherwise never carry one index, so
+an equal pair at the last stage marks the shared read. In cycle t+5 lane 0's
+word is then written into lane 0's entry and into the next one, which is the
+shared read's, and both entries are marked as holding their word. The output
+stage extracts each entry's bytes with its own lane and width, as in the base
+revision. The change adds no register.
+
 Clocks
 ------
 

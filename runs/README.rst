@@ -67,20 +67,35 @@ r20   598b1b2   mme_top   ECO eco4,  +0.0      0         -14.1    0        1    
 eco4                      signoff    (passes)                     (shift)                   sequencer and the top
 r20   e7e7b04   mme_top   ECO eco7,  +3.7      0         +15.4    0        0     n/a        Closure of the
 eco7                      signoff                                                           sequencer and the top
+r21   455f066   mme_bank  signoff    -4.3      -4.3      +10.5    0        0     1,756      Closure in the base
+                          (not                                                              flow
+                          recorded)
+t3    02556a9   mme_top   routed,    +2.8      0         -22.8    0        0     n/a        Closure in the base
+      (run r18            partial                        (shift)                            flow
+      views)              signoff
+t4    44b1a53   mme_top   global     +26.1     0         +16.8    0        n/a   n/a        Closure in the base
+      (run r18            route                                                             flow
+      views)
+e1    44b1a53's mme_top   ECO inc1,  -8.4      -8.4      +15.9    0        0     n/a        Closure in the base
+      ECO                 partial                                                           flow
+                          signoff
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13, r14, r19 and r20 are sign-off's own (extracted parasitics, both modes, all
-corners), and their DRC column gives the router's markers (the DRC deck
-passed on runs r7 and r9). Run t1's slack is the flow's after the tree, on
-the sequencer's pre-route view.
+r7, r9, r11, r13, r14, r19, r20, r21, t3 and e1 are sign-off's own
+(extracted parasitics, both modes, all corners), and their DRC column gives
+the router's markers (the DRC deck passed on runs r7, r9 and r21). Run t1's
+slack is the flow's after the tree, on the sequencer's pre-route view, and
+run t4's the flow's own after global routing, slow corner for setup and
+both corners for hold.
 
 The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the
 bank*, *First routed bank*, *First detailed route of the sequencer*, *First
 whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
 of the top's clock tree and global route*, *First routed top*, *Rebuild
-from the committed flow* and *Closure of the sequencer and the top*. The
+from the committed flow*, *Closure of the sequencer and the top* and
+*Closure in the base flow*. The
 picture ``mme_top_route.png`` shows the routed top of run r20 (ECO variant
 eco7). The other pictures in
 this folder show the placed levels of run p3: the top with its partitions as

@@ -278,13 +278,76 @@ the RTL before and after its fix. Case S6 was found while S3 was fixed.
        operand.
      - high
      - The fetch starts at entry 0 only when it is idle, after a core reset
-       or after it stopped at a wrap. RUN set again before the wrap cancels
-       the stop, and every port behaves as if RUN had not been cleared. RUN
-       set after the fetch stopped, while BUSY is still 1, starts the next
-       pass and discards nothing. The reference model follows the same rule.
-     - ``test=programs`` (37 restarts of a program of 101, with RUN seen set
-       again from 40 cycles before the wrap to the wrap cycle itself and
-       from 1 to 8 cycles after it, with CTRL, STATUS and LENGTH accesses in
-       between, with the stopped pass held by reads or by operands, and from
-       idle; every pass must be whole). The earlier fetch failed at the first
-       restart.
+       or after a stop. RUN set again before the stop lands cancels it, and
+       every port behaves as if RUN had not been cleared. The reference
+       model follows the same rule. With the stop decided at issue (S3),
+       the fetch goes idle only at a stop, when nothing is left to issue.
+     - ``test=programs`` (restarts of a program of 101 with RUN seen set
+       again up to the cycle of entry 100 and one cycle after it, with CTRL,
+       STATUS and LENGTH accesses in between, with the pass held by reads or
+       by operands, and from idle; every pass must be whole). The earlier
+       fetch failed at the first restart.
+
+
+Review of the read-sharing revision
+-----------------------------------
+
+The change order was reviewed with the same method, by a reviewer who got
+only the interface specification, the plan and the RTL patch
+(``eco/rtl.patch``). The review worked two reads of one word with
+different lanes and widths, a forward tag on IR0, a write to the word in the
+cycle before, a read-return queue with one or no free entry, a stop with
+either issue register as the last entry of the pass, a pass wrap, three
+reads of one word, core resets in mid-traffic and the queue's wrap from
+entry 15 to entry 0, in a harness of its own around the issue stage and the
+read-return queue (three random seeds of 30,000 operations, 0 errors, and
+1,709 and 1,813 errors on two deliberately broken copies of the patch). It
+found no functional fault in the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A narrow write to word X, then a pair of reads of X. The interface
+       said that no tag of IR1 reaches the banks, but lane 1 carries the
+       forward tag with ``valid`` ``00`` (87 to 94 times in 30,000 random
+       operations), as idle lanes do in the base revision.
+     - low
+     - The interface now says that lane 1's fields, the tag included, have
+       no effect while its ``valid`` is ``00``. The RTL is unchanged.
+     - Directed cases of the revision's bench (reads across a write to the
+       word), which judge the merged word in both slots.
+   * - R2
+     - The same program on both revisions sent 6 beats against 7, with the
+       same data for every read. The interface said that every read slot
+       carries the same data and that the queue fills as in the base
+       revision.
+     - low
+     - The interface now says the same data for every read in the same port
+       order, and one queue entry for each read.
+     - The bench's data and order check against the model, on both
+       revisions.
+   * - R3
+     - A shared pair on queue entries 15 and 0. The plan did not say that
+       the word goes to entry 0 after entry 15, nor that the sub-bank mark
+       acts only when IR1 issues (112 to 132 such pairs per harness run,
+       all correct).
+     - low
+     - The plan now says both.
+     - Random runs of the revision's bench.
+   * - R4
+     - The compare that lets IR1 follow IR0 now takes all 13 bits of the
+       word address, the adder's last bits, on the path from the descriptor
+       SRAMs to ``ready1_q`` (15 to 18 gate levels in a generic synthesis).
+       Not shown to fail.
+     - medium until timed
+     - Time the revision's sequencer at SS. Should it miss, compare the
+       adder's inputs (memory, slice and offset) in place of its sum, which
+       would narrow sharing to reads of one memory.
+     - Sign-off of the revision's sequencer, not yet run.

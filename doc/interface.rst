@@ -490,8 +490,8 @@ The engine is delivered in two revisions. The base revision is the one
 described above. The read-sharing revision differs only where two reads of one
 word meet at issue. Its ports, registers, formats, stream rules and latency are
 those of the base revision. For the same program, descriptors and operands it
-returns the same data in every read slot, in the same port order, so only issue
-cycles, and with them the grouping of reads into beats, can differ.
+returns the same data for every read, in the same port order, so only issue
+cycles, and with them the slots and beats that the reads take, can differ.
 
 Issue of a shared read
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +528,7 @@ banks              ``bc_e1_valid``) in cycle t+1. The other fields of lane 1
 
 A pair of reads of one word therefore takes one issue cycle and one sub-bank
 access. The shared read takes its own read-return queue entry, so the queue
-fills exactly as in the base revision.
+holds one entry for each read, as in the base revision.
 
 Where reads of one word meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,7 +559,9 @@ read-modify-write in the slot     shared, in the first cycle in which the
 Word written by a narrow write    IR0's read carries the forward tag and the
 one cycle earlier                 bank returns the merged word from its write
                                   buffer on lane 0. Both reads return that
-                                  word. No tag of IR1 reaches the banks.
+                                  word. Lane 1 carries ``valid`` ``00``, so
+                                  its fields, ``fwd`` included, have no
+                                  effect.
 Word written by a 64-bit write    No tag, as in the base revision. Both reads
                                   return the word from the SRAM.
 Read-return queue with one free   IR0 issues alone. IR1 issues in a later

@@ -310,15 +310,16 @@ copies) is unchanged. The word compare lies on the path from the descriptor
 SRAMs through the address adder into the ready flags.
 
 In the issue cycle IR1 can be in IR0's sub-bank only as a shared read, so a
-compare of the two issue registers' sub-banks marks it. The mark clears
+compare of the two issue registers' sub-banks marks it. The mark takes
+effect only when IR1 issues. It clears
 lane 1's valid bits in the launch registers and goes to the read-return queue.
 
 The shared read takes its own read-return queue entry at issue, like any
 read. Through the five return stages it carries lane 0's entry index instead
 of its own. Two reads issued in one cycle otherwise never carry one index, so
 an equal pair at the last stage marks the shared read. In cycle t+5 lane 0's
-word is then written into lane 0's entry and into the next one, which is the
-shared read's, and both entries are marked as holding their word. The output
+word is then written into lane 0's entry and into the next one (entry 0
+after entry 15), which is the shared read's, and both entries are marked as holding their word. The output
 stage extracts each entry's bytes with its own lane and width, as in the base
 revision. The change adds no register.
 

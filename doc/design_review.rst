@@ -292,14 +292,14 @@ the RTL before and after its fix. Case S6 was found while S3 was fixed.
 Review of the read-sharing revision
 -----------------------------------
 
-The change order was reviewed with the same method, by a reviewer who got
+The change order got a review of its own with the same method. It had
 only the interface specification, the plan and the RTL patch
-(``eco/rtl.patch``). The review worked two reads of one word with
+(``eco/rtl.patch``), and it worked two reads of one word with
 different lanes and widths, a forward tag on IR0, a write to the word in the
 cycle before, a read-return queue with one or no free entry, a stop with
 either issue register as the last entry of the pass, a pass wrap, three
 reads of one word, core resets in mid-traffic and the queue's wrap from
-entry 15 to entry 0, in a harness of its own around the issue stage and the
+entry 15 to entry 0, in a harness around the issue stage and the
 read-return queue (three random seeds of 30,000 operations, 0 errors, and
 1,709 and 1,813 errors on two deliberately broken copies of the patch). It
 found no functional fault in the patch.

@@ -77,6 +77,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
 
 # Final stage
 # Drivers of clock pins over 57 ps of slew at the typical corner take their
-# SLVT twins, 3 ps inside sign-off's limit of 60 ps.
+# SLVT twins, 3 ps inside sign-off's limit of 60 ps, and so do the cells of
+# setup paths under 5 ps of slack at SS. The flow's extraction read the
+# routed bank's worst path as sign-off did (-0.6 ps, run r22), 11 ps below
+# the margin that global routing had left it.
 export CLOCK_SLEW_BAR = 57
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/clock_slew_vt.tcl
+export SETUP_VT_MARGIN = 5
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_vt.tcl

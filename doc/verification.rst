@@ -522,6 +522,139 @@ with the mutant, ``test=length`` fails and ``test=random`` passes. Sign-off
 does not count an extra bench at a release, where the top's runs alone give
 29 of 30 and 20 of 20.
 
+Read-sharing revision
+---------------------
+
+The read-sharing revision's model, bench and case files are patches that
+``make eco-tree`` applies after the sequencer's RTL patch, in the copy of the
+tree in ``build/eco``. The base revision's files stay as they are.
+
+The model lets IR1 issue beside IR0 when both are reads of one 13-bit word
+address and every other condition of rule 2 holds (*Design-memory engine
+specification*, section Read-sharing revision). Such a shared read carries no
+tag, takes its own read-return queue entry, and is extracted from the same
+word with its own lane and width. A pair that shares is not counted as a pair
+stall. The top-level bench counts a pair as shared when the model's IR0 and
+IR1 read one word and both issue in one cycle, and prints ``shared reads`` at
+the end of every run. The sequencer's own bench expects lane 1's valid bits
+low on both sides for such a pair and ignores lane 1's other fields then. It
+ends ``test=random`` with 200 cycles of reads of one word through two
+memories of one base, which must give at least 50 shared reads.
+
+Sign-off allows twelve runs, so the cases run inside ``test=hazards``. You can
+run them alone with ``+test=sharing``. The directed cases are judged like the
+counterexamples, by the issue cycle, lane, tag and waits of every operation
+and by reads on the link 7 cycles after issue.
+
+================================ ============================================
+Case                             Intended outcome
+================================ ============================================
+1: two 64-bit reads of one word  Both issue in cycle 0, on lanes 0 and 1
+2: three pairs of reads of one   Each pair shares. The pairs are 32 bits at
+word through two memories        lane 4 with 8 bits at lane 3, 16 bits at
+                                 lane 7 with 64 bits, and 32 bits at lane 6
+                                 with the four-slice memory of another base
+3 and 4: reads in one sub-bank,  The second read waits one cycle
+rows that differ in one bit,
+each of the eight bits
+5: reads in one row, sub-banks   Both issue together
+that differ in one bit, each of
+the five bits
+6: one word, read then write,    The second waits one cycle
+and write then read
+7: read, narrow write and read   The write and the second read each wait one
+of one word                      cycle, and the second read takes the forward
+                                 tag beside a read of another sub-bank
+8: two reads of a sub-bank held  Both wait on the busy sub-bank and share in
+by a read-modify-write           cycle 3
+9: narrow write in cycle 0, two  They share. IR0 carries the forward tag and
+reads of its word in cycle 1     the shared read none.
+10: 64-bit write in cycle 0, two They share, with no tag
+reads of its word in cycle 1
+11: four reads of one word       The first issues beside a read of another
+                                 sub-bank, the next two share, and the last
+                                 issues beside another read
+12: the pass's last beat, two    They share, and the stop lands after entry
+reads of one word, RUN clear     L-1 on lane 1
+Read-return queue, ``rd_ready``  Nineteen reads fill the output buffer and 15
+held low                         queue entries. Of three reads of one word
+                                 the first issues alone into the last entry,
+                                 and the other two wait on the full queue and
+                                 share in cycle 7, two cycles after
+                                 ``rd_ready`` rises.
+Wrap: a program of three reads   Every operation but the last of a run issues
+of one word, started eight times beside its neighbour, across the wraps. The
+and cleared after 40 to 75       stops must include entry L-1 alone on lane 0
+cycles while operands keep       with entry 0 of the next pass in IR1, and
+coming                           entry L-1 shared on lane 1.
+================================ ============================================
+
+``signoff run signoff/mme_top.toml -j 2 --only design,bench,coverage`` in
+the revision's tree passes all twelve runs, with 100% of lines (681) and
+branches (296). The same command on the base tree gives the base figures.
+The workload keeps neighbouring operations in different sub-banks, so it
+shares nothing and its figures are the same in both revisions.
+
+================================ ================ ===========================
+Figure                           Base revision    Read-sharing revision
+================================ ================ ===========================
+``peak_ops_per_kcycle``          2,000            2,000
+``read_latency_cycles``          7                7
+Shared reads, workload           none             0
+Shared reads, other runs         none             ``hazards`` 521,
+                                                  ``backpressure`` 52,
+                                                  ``programs`` 14, ``random``
+                                                  seed 2 9, ``core_reset`` 2
+``test=hazards`` cycles          6,602            10,478
+================================ ================ ===========================
+
+``+test=sharing`` was also run under Icarus Verilog with the error limit
+raised, so that every case is judged. On the base RTL with the revision's
+model, ``trc_issue`` and the read beats differ in cases 1, 2 and 8 to 12,
+the queue case and all eight wrap rounds (first ``trc_issue 01, model 11
+(operation 2, pre-issue queue 0)``). On the revision's RTL with the base
+model the same cases differ (``trc_issue 11, model 01``). On the base RTL and
+model no port differs, and the expectations of the same cases miss
+(``sharing case 1: operation 3 in cycle 1 lane 0 ... intended cycle 0 lane
+1``), with 24 to 40 operations of each wrap round issued alone. Cases 3 to 7
+have the same outcome in both revisions and pass in all three. With the
+bench's own error limit, ``test=sharing`` and ``test=hazards`` fail in all
+three. A copy of the revision's RTL that leaves lane 1's valid bits set for
+a shared read passes ``test=sharing`` under Icarus Verilog, because the bank returns the same
+word on lane 1, and fails the sequencer's ``test=random`` (``launch side 1
+lane 1: valid 01, expected 00``).
+
+The revision's timing moved the stops of ``test=backpressure``, and the
+operand queue mutant described above (``accept && beat_valid[1]`` stuck at
+1, which writes entry 12 in every cycle in which the write pointer is 11)
+survived the sequencer's draw. ``test=backpressure`` now ends with 20
+restarts of a program of seven that writes two words and reads them back.
+The clear follows each start at once, so each restart runs exactly one pass,
+and the queue fills again while stopped. The two oldest operands of every
+restart are the writes' data, and 20 passes of seven move them through every
+entry of the queue. The run takes 7,968 cycles instead of 6,956.
+
+================================ ============= ============= ================
+Mutants of the revision          All modules   Control       Survivors
+================================ ============= ============= ================
+Sequencer, before the restarts   29 of 30      20 of 20      1 (the queue
+                                                             mutant)
+Sequencer, with them             30 of 30      20 of 20      0
+Top                              30 of 30      20 of 20      0
+================================ ============= ============= ================
+
+The sequencer's rows are ``signoff run signoff/mme_seq.toml -j 2 --only
+mutants`` in the revision's tree, and the queue mutant fails
+``test=backpressure``. The top's row is ``signoff run signoff/mme_top.toml
+-j 2 --only mutants``, with three more proved equivalent and one set aside.
+Six of the top's mutants lie in the revision's new logic, and all are
+caught, among them a word compare of the pre-issue flags stuck at 1, which
+fails ``test=hazards``. An earlier run of the top's draw left one survivor
+that this run proved equivalent: bit 0 of the slot number inverted in the
+fetch queue's write (``slot < 32'(group_size_q)`` for slot 1 read as slot
+0). It differs only for a group of one entry, and a group holds four entries
+at a wrap and three or four otherwise, so no input can show it.
+
 Models
 ------
 
@@ -579,4 +712,4 @@ to 100 ps, where a pin's driver was the sequencer partition.
 Not yet run
 -----------
 
-The change-order revision's tests.
+The read-sharing revision's gate-level simulation.

@@ -537,6 +537,13 @@ if { [info exists ::env(PORT_REGISTER_SPREAD)] } {
   puts "Clock tree: $delay_stages buffers delay early port registers"
 }
 
+# Buffer the wire from the clock port to the tree's first buffers
+# The delay chains above add loads at the root, after the tree builder's
+# own repair of that wire.
+if { [info exists ::env(PARTITION_CLOCK_LATENCY)] } {
+  repair_clock_nets
+}
+
 # Take west-east nets through the south channel
 # The sequencer runs from the south channel to the north edge and blocks M1
 # to M6, and M7 runs north-south only, so a net with pins on both sides of it

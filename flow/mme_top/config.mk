@@ -60,11 +60,11 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # for macros are left out here, and the hook lets the gate skip its chain.
 # The tree's buffers avoid the partitions: legalized out of a partition, one
 # landed 145 um from its registers in the west channel (559 ps of slew).
-# CTS_ARGS replaces the flow's own flags, so clustering and the repair of
-# the wire from the clock port to the root buffers are named again; without
-# the repair, run r22 read 397 ps of slew at SS at the root buffer's input
-# after global routing (limit 320).
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+# CTS_ARGS replaces the flow's own flags, so the repair of the wire from the
+# clock port to the root buffers is named again. Without it, run r22 read
+# 397 ps of slew at SS at the root buffer's input after global routing
+# (limit 320).
+export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
   -delay_buffer_derate 0 -obstruction_aware -repair_clock_nets
 export CLOCK_PORT_NET = clk

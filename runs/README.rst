@@ -79,12 +79,22 @@ t4    44b1a53   mme_top   global     +26.1     0         +16.8    0        n/a  
 e1    44b1a53's mme_top   ECO inc1,  -8.4      -8.4      +15.9    0        0     n/a        Closure in the base
       ECO                 partial                                                           flow
                           signoff
+r22   2d3c193   mme_bank  signoff    -0.6      -0.6      +10.3    0        0     1,749      Closure in the base
+      (clean                                                                                flow
+      make
+      signoff)
+r22   c4bacc3's mme_bank  final      +17.5     0         +10.3    0        0     1,749      Closure in the base
+      final               stage                                                             flow
+      stage               again,
+                          signoff
+r22   2d3c193   mme_seq   signoff    +4.7      0         +13.1    0        0     4,291      Closure in the base
+                                                                                            flow
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, t3 and e1 are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, t3 and e1 are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
-the router's markers (the DRC deck passed on runs r7, r9 and r21). Run t1's
+the router's markers (the DRC deck passed on runs r7, r9, r21 and r22). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and
 run t4's the flow's own after global routing, slow corner for setup and
 both corners for hold.

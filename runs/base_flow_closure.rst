@@ -122,3 +122,69 @@ The detailed router's first passes visit every region of the die whatever
 needs routing, so the touched-net route saves only 12% of the time on this
 top. The retry for a pin without an access point (DRT-1231) did not occur
 and is not yet exercised.
+
+Clean sign-off run (r22)
+------------------------
+
+``make signoff FLOW_CORES=8`` ran on a fresh clone of commit 2d3c193 with
+an empty build folder, from 02:25 UTC. A first start at commit ee821ff
+stopped within a minute: under the parallel make that builds the two
+partitions side by side, ORFS's own rules failed (``No rule to make target
+2_1_floorplan.sdc``), and each call to ORFS now runs with ``-j1``.
+
+The partitions were built and signed off side by side in 175 minutes, the
+sequencer's detailed route taking most of it:
+
+========== ============== ========== ========== ========= ========= ======== ========
+Level      Verdict        Setup SS   Hold FF    Clock     Port      IR drop  Util.
+                                                slew TT   skew
+========== ============== ========== ========== ========= ========= ======== ========
+mme_bank   FAIL (slack)   -0.6 ps    +10.3 ps   49.2 ps   19.7 ps   0.45%    56.5%
+mme_seq    PASS           +4.7 ps    +13.1 ps   48.3 ps   33.0 ps   0.67%    57.0%
+========== ============== ========== ========== ========= ========= ======== ========
+
+The bank's one miss is the clock gating check of clock gate ``_22026_``,
+from ``u_lane1/valid`` through seven gates to its enable. The gate hangs on
+the tree 190 ps before the register that launches its enable, so the enable has that
+much less of the cycle. Global routing had left the path 10 ps above the
+flow's margin, and detailed routing took 11 ps of it. The flow's own final
+report read it exactly as sign-off did:
+
+.. code-block:: text
+
+   finish report_worst_slack
+   worst slack max -0.59
+
+The final stage now judges setup at SS in a session of its own and gives
+the cells of every path under 5 ps their SLVT twins, slowest first, then
+checks hold at FF (``flow/scripts/setup_vt_query.tcl``, commit c4bacc3).
+On a copy of run r22's routed bank:
+
+.. code-block:: text
+
+   Setup Vt: _22026_/ENA at 60.3 ps
+   Setup Vt: 1 cells swapped; setup WNS -0.6 ps before, 17.5 ps after, margin 5 ps
+   Setup Vt: hold WNS 11.7 ps at the fast corner after the swaps
+   Setup Vt: _21791_ from OR3x1_ASAP7_75t_R to OR3x1_ASAP7_75t_SL
+
+That copy's final stage and views were written again, with no wire
+changed, and copied into run r22's build before its top began.
+``signoff run signoff/mme_bank.toml --record`` then gave **SIGNOFF PASS**:
+setup +17.5 ps at SS, hold +10.3 ps at FF. The bank of run r22 is thus
+signed off with one step outside the run, and the single-run criterion is
+not met for it.
+
+The top's flow in run r22 (five one-corner sessions after the tree and
+after global routing) read, after global routing:
+
+.. code-block:: text
+
+   Corner repair slow func 5_1_grt before: setup WNS 18.9 ps, 0 endpoints; hold WNS -13.5 ps, 1 endpoints; 3 slew, 0 capacitance violations
+   Corner repair fast func 5_1_grt after: setup WNS 305.0 ps, 0 endpoints; hold WNS 15.1 ps, 0 endpoints; 0 slew, 0 capacitance violations
+   Corner repair slow func 5_1_grt after: setup WNS 18.9 ps, 0 endpoints; hold WNS 52.4 ps, 0 endpoints; 3 slew, 0 capacitance violations
+
+The three slew misses are the wire from the clock port to the root
+buffers (``clkbuf_0_clk/A`` at 397.4 ps, limit 320), which repair does not
+touch. The top's ``CTS_ARGS`` replace the flow's own flags and had left out
+the tree builder's repair of that wire; commit d4f30b6 names it again and
+runs it once more after the tree script's own chains.

@@ -1,34 +1,34 @@
 name,figure,value
-mme_bank,bench_cycles,14880
+mme_bank,bench_cycles,14876
 mme_bank,bench_peak_ops_per_kcycle,2000
 mme_bank,bench_read_latency_cycles,7
-mme_bank,cell_area_um2,1756.02
+mme_bank,cell_area_um2,1748.61
 mme_bank,core_area_um2,13167.7
 mme_bank,die_area_um2,13246.6
 mme_bank,excepted_endpoints,0
 mme_bank,exceptions,4
-mme_bank,hold_slack_ns,0.009144
+mme_bank,hold_slack_ns,0.01031
 mme_bank,period_ns,1.111
-mme_bank,power_mw,54.0291
-mme_bank,setup_slack_ns,0.003325
+mme_bank,power_mw,54.0223
+mme_bank,setup_slack_ns,0.017464
 mme_bank,synth_cells,13375
 mme_bank,timed_endpoints,5868
-mme_bank,wire_length_um,178777
-mme_seq,bench_cycles,14880
+mme_bank,wire_length_um,179877
+mme_seq,bench_cycles,14876
 mme_seq,bench_peak_ops_per_kcycle,2000
 mme_seq,bench_read_latency_cycles,7
-mme_seq,cell_area_um2,4276.69
+mme_seq,cell_area_um2,4290.85
 mme_seq,core_area_um2,10393.8
 mme_seq,die_area_um2,10424.8
 mme_seq,excepted_endpoints,0
 mme_seq,exceptions,4
-mme_seq,hold_slack_ns,0.010838
+mme_seq,hold_slack_ns,0.013053
 mme_seq,period_ns,1.111
-mme_seq,power_mw,24.2338
-mme_seq,setup_slack_ns,0.004589
-mme_seq,synth_cells,29949
-mme_seq,timed_endpoints,20158
-mme_seq,wire_length_um,237813
+mme_seq,power_mw,24.2887
+mme_seq,setup_slack_ns,0.004691
+mme_seq,synth_cells,29820
+mme_seq,timed_endpoints,20236
+mme_seq,wire_length_um,239013
 mme_top,bench_cycles,14880
 mme_top,bench_peak_ops_per_kcycle,2000
 mme_top,bench_read_latency_cycles,7

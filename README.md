@@ -18,12 +18,16 @@ edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **every level signed off.** `signoff run` says **SIGNOFF PASS** for
-the bank (run r15, commit c0327ac's flow), the sequencer (run r19, commit
-1637262) and the top (run r20, ECO variant eco7, commit e7e7b04), each
-recorded in `runs/signoff.csv`. The top's sign-off reads both partitions'
-passing runs on the same GDS and RTL. The project's own flat timing across
-the hierarchy still misses by a few picoseconds on three paths (see Open).
+Status: **not signed off by the project's own definition yet.** One
+`make signoff` from a clean checkout (run r22, commit 2d3c193, eight
+threads a level, started 02:25 UTC on 2026-12-21) rebuilt every level from
+RTL. The sequencer got **SIGNOFF PASS** in that run. The bank missed setup
+by 0.6 ps at SS on one clock gate's enable; its final stage, run again in
+the same build with the setup repair of commit c4bacc3 (one OR3 cell to its
+SLVT twin, no wire changed), then got **SIGNOFF PASS**, recorded in
+`runs/signoff.csv`. The top of run r22 was still being built when this was
+written (see Open). Both partitions' runs are recorded; the figures below
+come from run r22 alone.
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
@@ -34,77 +38,81 @@ made:
 | a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
 | 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
 
-| Target | Limit | Bank (run r15) | Sequencer (run r19) | Top (run r20, eco7) |
+| Target | Limit | Bank (run r22, final stage again) | Sequencer (run r22) | Top (run r22) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | +3.3 ps | +4.6 ps | +3.7 ps; flat timing **-15.8 ps** on the core reset into bank u_bank1 |
-| Hold, at FF | 8 ps uncertainty | +9.1 ps | +10.8 ps | +15.4 ps; flat timing **-13.0 ps** at SS on port rd_ready into the sequencer |
-| Shift mode (100 MHz) | setup and hold | +4,732 / +9.1 ps | +4,721 / +10.8 ps | +1,056 / +15.4 ps; flat hold **-10.2 ps** at SS on two input paths into the sequencer |
-| Clock-pin slew at TT | 60 ps | 48.3 ps | 58.3 ps | 47.5 ps |
-| Port-register skew | 5% of the period (55.55 ps) | passes | 38.0 ps | 55.3 ps |
-| Data slew at SS | 320 ps | passes | passes | passes |
-| Utilization | 56% in both partitions | 56.6% | 56.9% | no target |
-| Top channels | at most 12 um | | | 11.664 um upright, 10.8 um across |
-| SLVT share | at most 25% at every level | 0.6% | 0.1% | 0.7% |
-| Static IR drop | 3% per rail, summed over levels | 0.46% (limit 0.75) | 0.67% (limit 0.75) | 1.93% VDD, 1.73% VSS (limit 2.25); sum with the worst partition 2.56% and 2.40% |
-| DRC and LVS | clean | pass, pass | pass, pass | pass (156 of 780 windows), pass |
-| Router markers | none | 0 | 0 | 0; sign-off's routing rules pass |
-| Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench) |
-| Read latency | at most 10 cycles | | | 7 cycles (bench); routed hops meet the clock at SS with +324.5 ps (broadcast) and +481.2 ps (return) |
-| Scan | full scan, 8 top chains | 4 chains, 1,089 registers | 4 chains, 4,597 registers | 8 chains of 1,088 to 1,204 steps, 9,182 registers, shift simulation passes |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| Core clock, setup at SS | 1.111 ns | +17.5 ps (-0.6 ps before the final stage's repair) | +4.7 ps | not yet signed off |
+| Hold, at FF | 8 ps uncertainty | +10.3 ps | +13.1 ps | not yet signed off |
+| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,732 / +30.9 ps | +4,777 / +35.3 ps | not yet signed off |
+| Clock-pin slew at TT | 60 ps | 49.2 ps | 48.3 ps | not yet signed off |
+| Port-register skew | 5% of the period (55.55 ps) | 19.7 ps | 33.0 ps | not yet signed off |
+| Utilization | 56% in both partitions | 56.5% | 57.0% | no target |
+| Outline | bank 13,300, sequencer 10,470, top 74,000 um2 | 13,247 um2 | 10,425 um2 | 73,912 um2 (384.48 x 192.24 um) |
+| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | 0.67% (limit 0.75) | not yet signed off |
+| DRC and LVS | clean | pass, pass | pass, pass | not yet signed off |
+| Router markers | none | 0 | 0 | not yet signed off |
+| Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench of commit 2d3c193) |
+| Read latency | at most 10 cycles | | | 7 cycles (bench) |
+| Coverage and mutants | 100%, 85% and 70% | 100% lines and branches, 30 of 30 and 20 of 20 | 100% lines and branches, 30 of 30 and 20 of 20 (with its own bench) | 100% lines and branches, 30 of 30 and 20 of 20 |
+| Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 83,320 in the partitions, four banks counted; the top's own cells are not yet counted in run r22 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (final stage again) | **SIGNOFF PASS** | not yet |
 
-Figures come from `signoff run` on each level (extracted parasitics, both
-modes, SS, TT and FF) at the commits that the run table in `runs/README.rst`
-names, with the top's ECO variant named in the column; the records
-*Rebuild from the committed flow* and *Closure of the sequencer and the
-top* in `runs/` give the commands. The SRAM views are typical only, so
-paths through an SRAM and its power are estimates. The DRC deck runs on a
-sample of windows (36 of the sequencer's 114, 156 of the top's 780). The
-project's own scripts gave the channel widths (`scripts/check_floorplan.tcl`),
-the SLVT share (`scripts/slvt_share.tcl`), the sum of IR drop over the levels
-(`scripts/ir_sum.py`) and the flat timing across the hierarchy
-(`scripts/flat_timing.sh`).
+Figures come from `signoff run` on each level in run r22 (extracted
+parasitics, both modes, SS, TT and FF); the record *Closure in the base
+flow* in `runs/` gives the commands, and `runs/signoff.csv` holds the
+recorded figures. The SRAM views are typical only, so paths through an SRAM
+and its power are estimates. The DRC deck runs on a sample of windows.
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, the interface and the design review (`doc/`),
-  including a second review of five cases with a directed test each.
-- RTL of all three levels, frozen at commit c0327ac, with the top's scan
-  chaining changed at commit a29477f. The cycle-accurate reference model and
-  the self-checking bench pass 12 runs with 100% line and branch coverage.
-  Mutants: the top's draw 30 of 30 and 20 of 20, the bank's 30 of 30 and 20
-  of 20 (with a bench of the bank alone), the sequencer's 28 of 30 and 20 of
-  20.
-- Sign-off of every level: the bank (run r15), the sequencer (run r19, whose
-  far clock leaf buffer took its SLVT twin on the routed database), and the
-  top (run r20). The top reached it through ECO rounds on its routed
-  database: the rounds write their result before extraction (which had
-  dropped the router's minimum-area patches in variant eco3), time gated
-  clocks as sign-off does, move five south ports clear of bank u_bank2, and
-  a last round without new wires gives one long net's driver its SLVT twin.
-  `make top-closure` runs that chain from the routed base; run once as one
-  target (variants c4 to c7), it also ended in SIGNOFF PASS.
-- Scan shift simulation through all eight chains of the routed top (run
-  r20, 9,182 registers), the four-state check (`make xcheck`), and the
-  floorplan and scan check of every level.
+  including a second review of five cases with a directed test each, and a
+  review of the read-sharing change order.
+- RTL of all three levels, frozen at commit c0327ac, with the two changes
+  listed above. The cycle-accurate reference model and the self-checking
+  bench pass 12 runs with 100% line and branch coverage, including 28 stop
+  cases at every entry of short programs. Mutants: 30 of 30 and 20 of 20
+  for the top's draw, the bank's (with a bench of the bank alone) and the
+  sequencer's (with a bench of the sequencer alone, which writes LENGTH
+  while running).
+- The stop lands at the end of the pass being issued (design review S3).
+- The top's repairs moved into its base flow: hold between the core and
+  AXI clocks and shift-mode hold in one-corner sessions after the tree and
+  after global routing, gated clocks timed from the first stage, south pins
+  placed from the banks' outlines, port registers balanced in the tree
+  script (trial t3: 32.4 ps of port-register skew against 55.55). At most
+  one ECO stage follows, and it routes only the nets that it touched
+  (`nets_rerouted`, 329 of 3,903 on a trial).
+- Scripts that find objects by query: clock drivers over the slew bar and
+  the cells of setup paths under 5 ps are found in the final stage and take
+  their SLVT twins.
+- The partitions' reset input has a minimum budget of 100 ps, so neither
+  partition pads it, and the sequencer holds its unregistered `rd_ready` and
+  scan inputs 20 ps beyond its budget for timing across the hierarchy.
+- The bank and the sequencer of run r22, both **SIGNOFF PASS** and
+  recorded.
 
 Open:
 
-- Flat timing of the top across its partitions (run r20): func SS setup
-  -15.8 ps on the core reset into u_bank1, hold -13.0 ps at SS on port
-  rd_ready into the sequencer, shift SS hold -10.2 ps on two input paths
-  into the sequencer, whose flat port budgets count from registers inside
-  the partition. Sign-off on the partitions' views passes these paths.
-- A stop lands at the fetch's next program wrap, which can be one or more
-  passes after the pass being issued, so the cluster must go on sending
-  operands until BUSY falls (design review S3).
-- Two survivors of the sequencer's draw need a remaining count of 0 that
-  the top's load rules exclude.
-- The read-sharing change order.
+- The top of run r22, and with it the project's own scripts of that run
+  (scan shift, four-state check, flat timing, latency, targets, IR sum),
+  had not finished when this was written. Its flow's figures after global
+  routing were setup +18.9 ps at SS and hold +15.1 ps, but three clock
+  pins on the wire from the clock port to the root buffers read up to
+  397 ps of slew at SS, because the top's own tree settings had left out
+  the repair of that wire. Commit d4f30b6 adds it back; it needs a
+  new run.
+- The bank of run r22 missed setup by 0.6 ps until its final stage was run
+  again with the setup repair added after the run started. One clean
+  `make signoff` that passes at every level is still to be run.
+- The read-sharing change order: its specification, review, RTL, model and
+  bench patches are in (`eco/`, `make eco-tree`), with all twelve bench
+  runs passing on the revision. Its ECO script on the base database, its
+  sign-off and the hand-off views are not.
 
-The pending list (`signoff/pending`) names each known miss with its figure.
+The pending list (`signoff/pending`) names each known miss of the project's
+own scripts with its figure.
 
 ## Using the repository
 
@@ -141,7 +149,8 @@ Other targets:
 | `make bump-sources` | the top's bump-pad sources from its floorplan, into its sign-off file |
 | `make flat-timing` | flat timing of the top across its partitions, both modes, SS and FF |
 | `make latency` | read latency against its limit, with the routed hops |
-| `make signoff` | every level to GDS, then `signoff run` on each and the project's own scripts |
+| `make signoff` | every level to GDS, `signoff run --record` on each, the top's ECO stage only where its base misses, and the project's own scripts, with a summary in `build/signoff/summary.txt` |
+| `make eco-tree` | the read-sharing revision's tree in `build/eco`, from the patches in `eco/` |
 
 `build/` holds everything that is built. Keep it as a link to a folder
 outside the checkout (for example `/var/cache`), so that a clean clone starts

@@ -188,3 +188,21 @@ buffers (``clkbuf_0_clk/A`` at 397.4 ps, limit 320), which repair does not
 touch. The top's ``CTS_ARGS`` replace the flow's own flags and had left out
 the tree builder's repair of that wire; commit d4f30b6 names it again and
 runs it once more after the tree script's own chains.
+
+Trial t5 built the top from commit d4f30b6 on run r22's partitions, to
+global routing (four threads). The tree builder's repair put 4 buffers on
+3 long clock wires, and after global routing no pin was over its slew
+limit. Setup then missed at SS on one endpoint, the port ``rd_ready`` into
+the sequencer:
+
+.. code-block:: text
+
+   Corner repair slow func 5_1_grt before: setup WNS -4.9 ps, 1 endpoints; hold WNS -7.9 ps, 1 endpoints; 0 slew, 0 capacitance violations
+   u_seq/rd_ready (mme_seq)             1404.34 1408.23   -3.88 (VIOLATED)
+
+``rd_ready`` is used unregistered inside the sequencer, whose budget gives
+it 540 of the 578 ps left after the 500 ps outside the engine, and the
+sequencer met that with 4.7 ps to spare. The 38 ps left to the top cover
+its port buffer and the difference between the top's and the sequencer's
+clock references, which the buffered clock wire moved by some picoseconds.
+The split needs more room for the top, which means a new sequencer.

@@ -201,8 +201,10 @@ the sequencer:
    u_seq/rd_ready (mme_seq)             1404.34 1408.23   -3.88 (VIOLATED)
 
 ``rd_ready`` is used unregistered inside the sequencer, whose budget gives
-it 540 of the 578 ps left after the 500 ps outside the engine, and the
-sequencer met that with 4.7 ps to spare. The 38 ps left to the top cover
-its port buffer and the difference between the top's and the sequencer's
-clock references, which the buffered clock wire moved by some picoseconds.
-The split needs more room for the top, which means a new sequencer.
+it 540 of the 578 ps left after the 500 ps outside the engine. The 38 ps
+left to the top cover its port buffer and the difference between the top's
+and the sequencer's clock references, which the buffered clock wire moved
+by some picoseconds. (The sequencer's own worst setup path, +4.7 ps, is
+another one, from ``u_rdq/head_next_q[0]`` to ``u_rdq/rd_data[82]``; its
+report lists no ``rd_ready`` path among the worst.) The split needs more
+room for the top, which means a new sequencer.

@@ -470,29 +470,6 @@ if { [info exists ::env(PORT_REGISTER_SPREAD)] } {
   set port_pins [concat \
     [get_fanout -flat -endpoints_only -from $data_inputs] \
     [get_fanin -flat -startpoints_only -to [all_outputs]]]
-
-  # Add the latches that drive output ports through buffers
-  # A path runs through a transparent latch, so the fan-in above skips the
-  # lockup latch at a scan chain's end, which sign-off counts as a port
-  # register (run r22: scan_lockup_q[1] 204 ps before phase).
-  foreach port [all_outputs] {
-    set net [get_nets -quiet -of_objects $port]
-    while { [llength $net] == 1 } {
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if { [llength $driver] != 1 } {
-        break
-      }
-      set master [get_property [get_cells -of_objects $driver] ref_name]
-      if { [regexp {^DLL} $master] } {
-        lappend port_pins $driver
-        break
-      }
-      if { ![regexp {^(BUF|HB)} $master] } {
-        break
-      }
-      set net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-    }
-  }
   set port_registers [dict create]
   foreach pin $port_pins {
     if { [get_property $pin is_port] } {

@@ -21,3 +21,77 @@ eco-tree:
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $(CURDIR)/$$patch || exit 1; \
 	done
 	@echo "eco-tree: read-sharing revision ready in $(ECO_TREE)"
+
+# Read-sharing ECO of the sequencer
+# The patched RTL is synthesized with the base flow's settings into the
+# variant ECO_SEQ_VARIANT, whose netlist is then compared with the base
+# netlist and mapped onto the base revision's routed database.
+ECO_SEQ_FROM ?= base
+ECO_SEQ_VARIANT ?= share
+ECO_SEQ_RTL = $(wildcard $(CURDIR)/$(ECO_TREE)/rtl/mme_seq*.sv) \
+  $(addprefix $(CURDIR)/$(ECO_TREE)/rtl/,mme_sram_256x64.sv mme_sram_64x28.sv)
+eco_seq_results = $(call flow_variant,mme_seq,$(ECO_SEQ_VARIANT))
+eco_seq_args = $(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_VARIANT) VERILOG_FILES="$(ECO_SEQ_RTL)"
+
+.PHONY: eco-seq-synth
+eco-seq-synth: $(FLOW_BUILD)/mme_seq/constraints.sdc
+	@test -d $(ECO_TREE)/rtl || { echo "eco-seq: no patched tree, run make eco-tree first"; exit 1; }
+	@test "$(ECO_SEQ_VARIANT)" != base -a "$(ECO_SEQ_VARIANT)" != "$(ECO_SEQ_FROM)" || { echo "eco-seq: ECO_SEQ_VARIANT must name a new variant"; exit 1; }
+	@echo "eco-seq: synthesizing the patched RTL into variant $(ECO_SEQ_VARIANT)"
+	$(MAKE) $(eco_seq_args) $(eco_seq_results)/1_2_yosys.v
+
+# Difference, edit, repair rounds and routing of the touched nets
+# The edit (flow/scripts/seq_eco.tcl) maps the difference onto the base's
+# routed database as 6_eco_edit, with every base cell held in place. The
+# flow's repair rounds (flow/scripts/eco.tcl) then repair setup at SS and
+# hold at FF against the base's extraction, and the last one routes only
+# the nets that the edit and the repairs touched, into 6_1_fill. ORFS's
+# final report and GDS steps finish the variant by their do- targets.
+eco_seq_round = $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl ECO_FROM=$(ECO_SEQ_VARIANT) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.spef
+
+.PHONY: eco-seq eco-seq-design eco-seq-diff eco-seq-edit eco-seq-route
+eco-seq:
+	$(MAKE) eco-tree
+	$(MAKE) eco-seq-design
+	$(MAKE) eco-seq-synth
+	$(MAKE) eco-seq-diff
+	$(MAKE) eco-seq-edit
+	$(MAKE) eco-seq-route
+
+# Design file of the patched sequencer for sign-off
+# Sign-off reads a design file's paths from the project's root, so the
+# patched tree's copy names its sources under the tree.
+eco-seq-design:
+	@test -f $(ECO_TREE)/designs/mme_seq.json || { echo "eco-seq: no patched tree, run make eco-tree first"; exit 1; }
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); tree = sys.argv[2]; \
+	  under = lambda path: tree + "/" + path; \
+	  design["files"] = [under(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [under(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [under(path) for path in design["bench"]["data"]]; \
+	  design["spec"] = under(design["spec"]); design["model"] = under(design["model"]); \
+	  design["flow"]["config"] = under(design["flow"]["config"]); \
+	  design["flow"]["sdc"] = [under(path) for path in design["flow"]["sdc"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_TREE)/designs/mme_seq.json $(ECO_TREE) $(ECO_TREE)/designs/mme_seq_eco.json
+	@echo "eco-seq: wrote $(ECO_TREE)/designs/mme_seq_eco.json"
+
+eco-seq-diff:
+	@test -f $(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.v || { echo "eco-seq: no routed base netlist"; exit 1; }
+	python3 flow/scripts/seq_eco_diff.py --base $(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.v \
+	  --patched $(eco_seq_results)/1_2_yosys.v --work $(eco_seq_results) --out $(eco_seq_results)/6_eco_patch.tcl
+
+eco-seq-edit:
+	$(MAKE) $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/seq_eco.tcl CORNERS=slow \
+	  ECO_FROM=$(ECO_SEQ_FROM) ECO_RESULT=6_eco_edit ECO_PATCH=$(eco_seq_results)/6_eco_patch.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_edit run
+
+eco-seq-route:
+	$(MAKE) $(eco_seq_round) CORNERS=slow ECO_SOURCE=6_eco_edit ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 \
+	  RUN_LOG_NAME_STEM=6_eco_slow run
+	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill \
+	  RUN_LOG_NAME_STEM=6_eco_fast run
+	$(MAKE) $(eco_seq_args) do-6_report
+	cp $(eco_seq_results)/6_1_fill.sdc $(eco_seq_results)/6_final.sdc
+	$(MAKE) $(eco_seq_args) do-gds

@@ -1,0 +1,102 @@
+# Sequencer partition sign-off, read-sharing revision
+include = "signoff/mme_seq_eco.limits.toml"
+design = "build/eco/designs/mme_seq_eco.json"
+
+[vars]
+variant = "share"
+
+[files]
+synth = "build/flow/mme_seq/results/asap7/mme_seq/$variant/1_2_yosys.v"
+odb = "build/flow/mme_seq/results/asap7/mme_seq/$variant/6_final.odb"
+gds = "build/flow/mme_seq/results/asap7/mme_seq/$variant/6_final.gds"
+
+# Base revision's routed layout
+# Every cell of the base keeps its place, except the gates that the change
+# removes from the issue stage's compare and the read-return queue's store
+# logic. The grid shares M1, M2, M5 and M6 with signal wires, so it is not
+# compared by layer.
+[frozen]
+start = "build/flow/mme_seq/results/asap7/mme_seq/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_issue/*", "u_rdq/*"]
+reason = "the read-sharing change replaces gates of the issue compare and the read-return queue's store select, and the ECO sweeps the base gates that no longer drive anything"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mme_seq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mme_seq_shift.sdc"]
+
+# Port drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Hops to the top and the banks
+[[timing.port]]
+name = ["hold", "run", "busy", "ld_*", "bc_*", "ret_*"]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+
+# Core reset from the top's reset register
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.1, 0.778]
+
+# Streams and trace, passed straight to the top ports
+[[timing.port]]
+name = ["op_*", "rd_*", "trc_*"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+
+# Scan ports from the top
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Unregistered read ready and scan inputs, held 20 ps beyond the budget
+# for timing across the hierarchy
+[[timing.port]]
+name = ["rd_ready"]
+input_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [-0.02, 0.5]
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["build/eco/rtl/sram/fakeram7_64x28.sv"]
+
+# Sequencer alone, with LENGTH written while running, which the top refuses
+[[extra_bench]]
+top = "mme_seq_tb"
+files = ["build/eco/tb/mme_seq_tb.sv", "build/eco/model/mme_ref.sv", "build/eco/rtl/mme_bank.sv", "build/eco/rtl/mme_bank_lane.sv"]
+plusargs = ["+test=length", "+test=random +seed=1"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches hold the shifted bit for half a cycle where a scan chain changes clock branch or level; each feeds only a scan input"
+
+# Offset bits above the word address
+[[allow]]
+what = "unread_input"
+names = ["op_data[13]", "op_data[14]", "op_data[15]", "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]", "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]", "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[109]", "op_data[110]", "op_data[111]", "op_data[112]", "op_data[113]", "op_data[114]", "op_data[115]", "op_data[116]", "op_data[117]", "op_data[118]", "op_data[119]", "op_data[120]", "op_data[121]", "op_data[122]", "op_data[123]", "op_data[124]", "op_data[125]", "op_data[126]", "op_data[127]"]
+reason = "an operand's offset is 32 bits wide and only bits 12:0 reach the 13-bit word address, so bits 31:13 of both operands are not read"

@@ -89,6 +89,11 @@ r22   c4bacc3's mme_bank  final      +17.5     0         +10.3    0        0    
                           signoff
 r22   2d3c193   mme_seq   signoff    +4.7      0         +13.1    0        0     4,291      Closure in the base
                                                                                             flow
+r22   2d3c193   mme_top   ECO eco,   +34.0     0         +15.0    0        0     313        Closure in the base
+eco                       signoff                                                           flow
+                          (clocks,
+                          crossings
+                          fail)
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,

@@ -208,3 +208,35 @@ by some picoseconds. (The sequencer's own worst setup path, +4.7 ps, is
 another one, from ``u_rdq/head_next_q[0]`` to ``u_rdq/rd_data[82]``; its
 report lists no ``rd_ready`` path among the worst.) The split needs more
 room for the top, which means a new sequencer.
+
+The top of run r22 closed timing in its base flow. Sign-off's timing and
+electrical checks of the routed base (``top-closure``) failed only on
+port-register skew, with hold +0.8 ps at FF, so the run took the one ECO
+stage:
+
+.. code-block:: text
+
+   ECO: 16 touched nets to route (15 new) of 4025 signal nets
+   ECO: 0 nets freed for pin access (DRT-1231), detailed route 23.0 minutes
+   ECO: nets_rerouted 16 of 4025
+   top-closure: the top's final variant is eco
+
+``signoff run signoff/mme_top.toml -D variant=eco --record`` then passed 26
+checks and failed two:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.1022 ns (at most 0.05555), u_control/ld_req$_SDFFE_PP0P_/CLK at 0.8904, mean 0.7882; 2 of 2 port registers over
+   fail reset/rst_n: rst_n to u_reset.u_sync.first: stage 1 of 2 (u_reset.u_sync.first) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_4_1, u_reset.u_sync.q
+   SIGNOFF FAIL mme_top (not signed off): 26 passed; failed: crossings, clocks
+
+Setup is +34.0 ps at SS, hold +15.0 ps at FF, shift-mode hold +36.4 ps at
+SS, clock slew 36.7 ps, IR drop 1.93%, 0 router markers, and DRC, LVS,
+routing and the levels check pass. The tree script had put the three core
+port registers that it found within 1 ps of their mean at placement
+parasitics, so the 204 ps that sign-off reads between ``phase`` and
+``ld_req`` is not yet explained. A query that also counted the lockup
+latches at the output ports found none there and was taken back. The
+crossing fault comes from the scan stitch, which put the reset
+synchronizer's first stage ahead of a lockup latch; run r20's stitch had
+not. Both need a change of the top's flow and another run.

@@ -29,19 +29,19 @@ mme_seq,setup_slack_ns,0.004691
 mme_seq,synth_cells,29820
 mme_seq,timed_endpoints,20236
 mme_seq,wire_length_um,239013
-mme_top,bench_cycles,14880
+mme_top,bench_cycles,14876
 mme_top,bench_peak_ops_per_kcycle,2000
 mme_top,bench_read_latency_cycles,7
-mme_top,cell_area_um2,309.213
+mme_top,cell_area_um2,313.295
 mme_top,core_area_um2,73912.4
 mme_top,die_area_um2,73912.4
 mme_top,excepted_endpoints,28
 mme_top,exceptions,9
-mme_top,hold_slack_ns,0.015387
+mme_top,hold_slack_ns,0.015005
 mme_top,max_delays_ns,1.111
 mme_top,period_ns,1.111
-mme_top,power_mw,240.962
-mme_top,setup_slack_ns,0
+mme_top,power_mw,240.944
+mme_top,setup_slack_ns,0.034041
 mme_top,synth_cells,1639
 mme_top,timed_endpoints,3646
-mme_top,wire_length_um,111207
+mme_top,wire_length_um,112580

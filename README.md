@@ -10,24 +10,26 @@ built in ASAP7 at 900 MHz as a sequencer partition (`mme_seq`) and four copies
 of a bank partition (`mme_bank`) under a top (`mme_top`), with 36 SRAM
 macros and about 85,000 cells.
 
-![Routed top, run r20, variant eco7](runs/mme_top_route.png)
+![Routed top, run r22, ECO variant eco](runs/mme_top_route.png)
 
-*The routed top after its ECO rounds (run r20, variant eco7): banks west and
-east, the sequencer in the middle column from the south channel to the north
-edge, the top's own cells in the 11.664 um and 10.8 um channels.*
+*The routed top of run r22 (ECO variant eco), drawn by
+`scripts/layout_boxes.tcl` and `scripts/layout_png.py`: banks west and
+east, the sequencer in the middle column from the south channel to the
+north edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **not signed off by the project's own definition yet.** One
-`make signoff` from a clean checkout (run r22, commit 2d3c193, eight
-threads a level, started 02:25 UTC on 2026-12-21) rebuilt every level from
-RTL. The sequencer got **SIGNOFF PASS** in that run. The bank missed setup
-by 0.6 ps at SS on one clock gate's enable; its final stage, run again in
-the same build with the setup repair of commit c4bacc3 (one OR3 cell to its
-SLVT twin, no wire changed), then got **SIGNOFF PASS**, recorded in
-`runs/signoff.csv`. The top of run r22 was still being built when this was
-written (see Open). Both partitions' runs are recorded; the figures below
-come from run r22 alone.
+Status: **not signed off.** One `make signoff` from a clean checkout (run
+r22, commit 2d3c193, eight threads a level, started 02:25 UTC on
+2026-12-21) rebuilt every level from RTL. The sequencer got **SIGNOFF
+PASS**. The bank missed setup by 0.6 ps at SS on one clock gate's enable;
+its final stage, run again in the same build with the setup repair of
+commit c4bacc3 (one OR3 cell to its SLVT twin, no wire changed), then got
+**SIGNOFF PASS**, recorded in `runs/signoff.csv`. The top closed timing in
+its base flow and took one ECO stage that routed 16 of its 4,025 nets, but
+its sign-off fails two checks: port-register skew (102 ps against 55.55 at
+SS) and the reset synchronizer's first stage, which the scan stitch made
+feed a lockup latch. The figures below come from run r22 alone.
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
@@ -38,23 +40,24 @@ made:
 | a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
 | 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
 
-| Target | Limit | Bank (run r22, final stage again) | Sequencer (run r22) | Top (run r22) |
+| Target | Limit | Bank (run r22, final stage again) | Sequencer (run r22) | Top (run r22, ECO variant eco) |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | +17.5 ps (-0.6 ps before the final stage's repair) | +4.7 ps | not yet signed off |
-| Hold, at FF | 8 ps uncertainty | +10.3 ps | +13.1 ps | not yet signed off |
-| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,732 / +30.9 ps | +4,777 / +35.3 ps | not yet signed off |
-| Clock-pin slew at TT | 60 ps | 49.2 ps | 48.3 ps | not yet signed off |
-| Port-register skew | 5% of the period (55.55 ps) | 19.7 ps | 33.0 ps | not yet signed off |
+| Core clock, setup at SS | 1.111 ns | +17.5 ps (-0.6 ps before the final stage's repair) | +4.7 ps | +34.0 ps |
+| Hold, at FF | 8 ps uncertainty | +10.3 ps | +13.1 ps | +15.0 ps |
+| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,732 / +30.9 ps | +4,777 / +35.3 ps | +1,038 / +36.4 ps |
+| Clock-pin slew at TT | 60 ps | 49.2 ps | 48.3 ps | 36.7 ps |
+| Port-register skew | 5% of the period (55.55 ps) | 19.7 ps | 33.0 ps | **102 ps at SS in func mode (fails)**, phase against u_control/ld_req |
+| Reset crossings | synchronizer's first stage feeds one flop | pass | pass | **fails**: u_reset/u_sync/first also feeds lockup latch scan_lockup_4_1 |
 | Utilization | 56% in both partitions | 56.5% | 57.0% | no target |
 | Outline | bank 13,300, sequencer 10,470, top 74,000 um2 | 13,247 um2 | 10,425 um2 | 73,912 um2 (384.48 x 192.24 um) |
-| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | 0.67% (limit 0.75) | not yet signed off |
-| DRC and LVS | clean | pass, pass | pass, pass | not yet signed off |
-| Router markers | none | 0 | 0 | not yet signed off |
-| Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench of commit 2d3c193) |
+| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | 0.67% (limit 0.75) | 1.93% (limit 2.25) |
+| DRC and LVS | clean | pass, pass | pass, pass | pass (sampled windows), pass |
+| Router markers | none | 0 | 0 | 0; the ECO stage routed 16 of 4,025 nets |
+| Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench) |
 | Read latency | at most 10 cycles | | | 7 cycles (bench) |
 | Coverage and mutants | 100%, 85% and 70% | 100% lines and branches, 30 of 30 and 20 of 20 | 100% lines and branches, 30 of 30 and 20 of 20 (with its own bench) | 100% lines and branches, 30 of 30 and 20 of 20 |
-| Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 83,320 in the partitions, four banks counted; the top's own cells are not yet counted in run r22 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (final stage again) | **SIGNOFF PASS** | not yet |
+| Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (final stage again) | **SIGNOFF PASS** | **SIGNOFF FAIL** (clocks, crossings; 26 checks pass) |
 
 Figures come from `signoff run` on each level in run r22 (extracted
 parasitics, both modes, SS, TT and FF); the record *Closure in the base
@@ -91,25 +94,31 @@ Closed:
   partition pads it, and the sequencer holds its unregistered `rd_ready` and
   scan inputs 20 ps beyond its budget for timing across the hierarchy.
 - The bank and the sequencer of run r22, both **SIGNOFF PASS** and
-  recorded.
+  recorded. The top of run r22 passes 26 checks, among them setup
+  (+34.0 ps), hold (+15.0 ps), both modes, DRC, LVS, IR drop, routing and
+  its levels.
 
 Open:
 
-- The top of run r22, and with it the project's own scripts of that run
-  (scan shift, four-state check, flat timing, latency, targets, IR sum),
-  had not finished when this was written. Its flow's figures after global
-  routing were setup +18.9 ps at SS and hold +15.1 ps, but three clock
-  pins on the wire from the clock port to the root buffers read up to
-  397 ps of slew at SS, because the top's own tree settings had left out
-  the repair of that wire. Commit d4f30b6 adds it back; it needs a
-  new run.
-- The bank of run r22 missed setup by 0.6 ps until its final stage was run
-  again with the setup repair added after the run started. One clean
-  `make signoff` that passes at every level is still to be run.
+- The top of run r22 fails two sign-off checks. Port-register skew in
+  func mode reads 102 ps at SS (limit 55.55) between `phase` and
+  `u_control/ld_req`, which the tree script had balanced to within 1 ps
+  with placement parasitics; the cause of the difference is not yet found.
+  The scan stitch made the reset synchronizer's first stage
+  (`u_reset/u_sync/first`) feed a lockup latch, which the crossing check
+  forbids.
+- One clean `make signoff` that passes at every level is still to be run.
+  The bank of run r22 missed setup by 0.6 ps until its final stage was run
+  again with the setup repair added after the run started.
+- Port `rd_ready` into the sequencer leaves the top little room: a trial
+  with the clock port's wire repaired (commit d4f30b6) read -4.9 ps at SS
+  after global routing.
 - The read-sharing change order: its specification, review, RTL, model and
   bench patches are in (`eco/`, `make eco-tree`), with all twelve bench
-  runs passing on the revision. Its ECO script on the base database, its
-  sign-off and the hand-off views are not.
+  runs and both mutant draws passing on the revision. The first form of its
+  ECO stage (`make eco-seq`) adds about 2.5% of the sequencer's cells
+  against the limit of 1% and has not run to the end; its sign-off and the
+  hand-off views are not done.
 
 The pending list (`signoff/pending`) names each known miss of the project's
 own scripts with its figure.

@@ -240,3 +240,25 @@ latches at the output ports found none there and was taken back. The
 crossing fault comes from the scan stitch, which put the reset
 synchronizer's first stage ahead of a lockup latch; run r20's stitch had
 not. Both need a change of the top's flow and another run.
+
+The project's own scripts then ran on run r22's final layouts
+(``build/signoff/summary.txt``):
+
+=================================== ======= =================================
+Script                              Result  Figures
+=================================== ======= =================================
+Scan shift through every chain      pass    8 top chains, 9,202 registers
+Four-state check                    pass
+Floorplan, scan and SLVT targets    pass    SLVT 0.2%, 0.1% and 2.1%
+Flat timing                         fail    func SS setup -20.7 ps
+                                            (``ld_req`` to ``scan_out[5]``);
+                                            shift hold -12.7 ps FF, -9.3 ps
+                                            SS on AXI inputs
+Read latency                        pass    7 of 10 cycles, hops +407.8 and
+                                            +470.8 ps
+IR drop summed over the levels      pass    2.56% VDD, 2.40% VSS
+=================================== ======= =================================
+
+The whole run took 292 minutes. Run r20's flat misses on the reset into
+``u_bank1``, on ``rd_ready`` and on ``scan_in[2]`` do not recur. The bank's
+reset input holds no hold buffer now.

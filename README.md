@@ -29,7 +29,10 @@ commit c4bacc3 (one OR3 cell to its SLVT twin, no wire changed), then got
 its base flow and took one ECO stage that routed 16 of its 4,025 nets, but
 its sign-off fails two checks: port-register skew (102 ps against 55.55 at
 SS) and the reset synchronizer's first stage, which the scan stitch made
-feed a lockup latch. The figures below come from run r22 alone.
+feed a lockup latch. The project's own scripts of run r22 pass (scan shift through every chain,
+four-state check, floorplan, scan and SLVT targets, read latency, IR sum),
+except flat timing. The run took 292 minutes. The figures below come from
+run r22 alone.
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
@@ -50,11 +53,15 @@ made:
 | Reset crossings | synchronizer's first stage feeds one flop | pass | pass | **fails**: u_reset/u_sync/first also feeds lockup latch scan_lockup_4_1 |
 | Utilization | 56% in both partitions | 56.5% | 57.0% | no target |
 | Outline | bank 13,300, sequencer 10,470, top 74,000 um2 | 13,247 um2 | 10,425 um2 | 73,912 um2 (384.48 x 192.24 um) |
-| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | 0.67% (limit 0.75) | 1.93% (limit 2.25) |
+| Static IR drop | 3% per rail, summed over levels | 0.45% (limit 0.75) | 0.67% (limit 0.75) | 1.93% VDD, 1.73% VSS (limit 2.25); summed with the worst partition 2.56% and 2.40% (`scripts/ir_sum.py`) |
+| SLVT share | at most 25% at every level | 0.2% | 0.1% | 2.1% |
+| Top channels | at most 12 um | | | 11.664 um upright, 10.8 um across |
+| Scan | full scan, 8 top chains | 4 chains | 4 chains | 8 chains, 9,202 registers, shift simulation passes at every level |
+| Flat timing across the hierarchy | setup and hold at SS and FF | | | **fails**: func SS setup -20.7 ps (`u_control/ld_req` to `scan_out[5]`); shift hold -12.7 ps at FF (13 endpoints) and -9.3 ps at SS (3) on AXI inputs into `u_axi_slave`; func FF passes |
 | DRC and LVS | clean | pass, pass | pass, pass | pass (sampled windows), pass |
 | Router markers | none | 0 | 0 | 0; the ECO stage routed 16 of 4,025 nets |
 | Throughput | 2 operations per clock | | | 2,000 per 1,000 cycles (bench) |
-| Read latency | at most 10 cycles | | | 7 cycles (bench) |
+| Read latency | at most 10 cycles | | | 7 cycles (bench); routed hops meet the clock at SS with +407.8 ps (broadcast) and +470.8 ps (return) |
 | Coverage and mutants | 100%, 85% and 70% | 100% lines and branches, 30 of 30 and 20 of 20 | 100% lines and branches, 30 of 30 and 20 of 20 (with its own bench) | 100% lines and branches, 30 of 30 and 20 of 20 |
 | Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (final stage again) | **SIGNOFF PASS** | **SIGNOFF FAIL** (clocks, crossings; 26 checks pass) |
@@ -100,6 +107,12 @@ Closed:
 
 Open:
 
+- Flat timing of run r22 (`scripts/flat_timing.sh`): func SS setup
+  -20.7 ps from `u_control/ld_req` to `scan_out[5]`, one of the two port
+  registers of the skew miss below, and shift-mode hold -12.7 ps at FF and
+  -9.3 ps at SS on AXI inputs into `u_axi_slave`, whose flat port budgets
+  count from the mean over the partitions' registers too. Run r20's misses
+  on the reset, `rd_ready` and `scan_in[2]` are gone.
 - The top of run r22 fails two sign-off checks. Port-register skew in
   func mode reads 102 ps at SS (limit 55.55) between `phase` and
   `u_control/ld_req`, which the tree script had balanced to within 1 ps

@@ -505,8 +505,9 @@ Size                   Cells   Setting and source
 ====================== ======= ==============================================
 First estimate         105,000 none
 Planned, corrected     85,000  OPQ_DEPTH 20
-Measured, synthesized  85,088  OPQ_DEPTH 20; sign-off's synthesized cells of
-                               runs r15, r19 and r20, four banks counted
+Measured, synthesized  84,959  OPQ_DEPTH 20; sign-off's synthesized cells of
+                               run r22, four banks counted (85,088 in runs
+                               r15, r19 and r20, before the stop at issue)
 ====================== ======= ==============================================
 
 Bank partition

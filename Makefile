@@ -103,15 +103,16 @@ top-closure: flow-mme_top-gds
 
 # Sign-off of each level, recorded
 # A partition is built to GDS and its views are written before its
-# sign-off; the top reads both partitions' passing runs.
+# sign-off; the top reads both partitions' passing runs. SIGNOFF_ARGS adds
+# flags to every recorded run, such as --release for a release.
 .PHONY: signoff-mme_bank signoff-mme_seq signoff-mme_top
 signoff-mme_bank signoff-mme_seq: signoff-%:
 	$(MAKE) flow-$*-gds
 	$(MAKE) flow-$*-abstract
-	signoff run signoff/$*.toml --record
+	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS)
 signoff-mme_top:
 	$(MAKE) top-closure
-	signoff run signoff/mme_top.toml -D variant=$$(cat $(TOP_VARIANT_FILE)) --record
+	signoff run signoff/mme_top.toml -D variant=$$(cat $(TOP_VARIANT_FILE)) --record $(SIGNOFF_ARGS)
 
 # Full sign-off: every level from a clean checkout to GDS, then the
 # project's own scripts (build/signoff/summary.txt)

@@ -709,6 +709,18 @@ stops where a pin's driver has no SLVT twin or a pin stays over the limit;
 it was seen to stop on the top's variant eco6 with the slew limit lowered
 to 100 ps, where a pin's driver was the sequencer partition.
 
+The read-sharing sequencer keeps the base revision's power grid. Sign-off's
+frozen check compares a layer's wires, vias and fill together, and the
+sequencer's grid shares its layers with the signal wires that the ECO routes
+again, so ``make eco-grid-frozen`` (``scripts/grid_frozen.tcl``) compares
+only the supply nets: every special wire and via, by layer or via, box and
+shape kind, and the supply ports. It fails where a database has no supply
+net or a supply net has no special wire. ``make eco-grid-frozen-fault``
+moves one M5 strap of VDD by a track in a copy of the revision's database
+(``tests/faults/grid_moved_strap.tcl``) and must see the check fail; it was
+seen to fail so on the ECO's placed database before routing (``VDD 16045
+shapes in the base, 16045 checked, 1 lost and 1 added``).
+
 Not yet run
 -----------
 

@@ -99,7 +99,7 @@ eco-seq-edit:
 eco-seq-route:
 	$(MAKE) $(eco_seq_round) CORNERS=slow ECO_SOURCE=6_eco_edit ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 \
 	  SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow run
-	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill \
+	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill ECO_ROUTE_TOUCHED_ONLY=1 \
 	  RUN_LOG_NAME_STEM=6_eco_fast run
 	$(MAKE) $(eco_seq_args) do-6_report
 	cp $(eco_seq_results)/6_1_fill.sdc $(eco_seq_results)/6_final.sdc
@@ -116,7 +116,7 @@ eco-seq-scan:
 signoff-mme_seq_eco:
 	$(MAKE) eco-seq
 	$(MAKE) eco-seq-scan
-	signoff run signoff/mme_seq_eco.toml --record
+	signoff run signoff/mme_seq_eco.toml --record $(SIGNOFF_ARGS)
 
 # Views of the read-sharing sequencer
 # The base views' script writes them from the variant's routed database,
@@ -195,4 +195,69 @@ signoff-mme_top_eco:
 	$(MAKE) eco-seq-views
 	$(MAKE) eco-top
 	$(MAKE) eco-top-design
-	signoff run signoff/mme_top_eco.toml -D base_variant=$$(cat $(eco_top_results)/frozen_from) --record
+	signoff run signoff/mme_top_eco.toml -D base_variant=$$(cat $(eco_top_results)/frozen_from) --record $(SIGNOFF_ARGS)
+
+# The project's own scripts on the read-sharing revision
+# The same scripts as the base revision's, given the revision's databases,
+# netlists, parasitics, bench and sign-off reports. The bank is the base's.
+eco_flat_inputs = --netlist mme_top=$(eco_top_results)/6_final.v --spef mme_top=$(eco_top_results)/6_final.spef \
+  --netlist mme_seq=$(eco_seq_results)/6_final.v --spef mme_seq=$(eco_seq_results)/6_final.spef
+
+.PHONY: eco-scan eco-xcheck eco-targets eco-flat-timing eco-bench eco-latency eco-ir-sum
+eco-scan:
+	SCAN_OUT=build/scan/mme_top_$(ECO_TOP_VARIANT) bash scripts/scan_shift.sh --odb $(eco_top_results)/6_final.odb \
+	  --partition-odb mme_seq=$(eco_seq_results)/6_final.odb mme_top
+
+eco-xcheck:
+	XCHECK_TREE=$(ECO_TREE) XCHECK_OUT=build/xcheck_$(ECO_SEQ_VARIANT) bash scripts/xcheck.sh
+
+eco-targets:
+	$(MAKE) $(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(eco_seq_results)/6_final.odb run
+	$(MAKE) $(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
+	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(eco_seq_results)/6_final.odb run
+	$(MAKE) $(call flow_args,mme_top) FLOW_VARIANT=$(ECO_TOP_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(eco_top_results)/6_final.odb run
+	$(MAKE) $(call flow_args,mme_top) FLOW_VARIANT=$(ECO_TOP_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
+	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(eco_top_results)/6_final.odb run
+
+eco-flat-timing:
+	bash scripts/flat_timing.sh --jobs 2 $(eco_flat_inputs) --out build/flat_$(ECO_TOP_VARIANT)
+
+# The read latency takes the revision's bench, run on its patched RTL
+eco-bench:
+	@test -f $(ECO_TREE)/designs/mme_top_eco.json || { echo "eco-bench: no design file of the patched top, run make eco-top-design first"; exit 1; }
+	signoff run signoff/mme_top_eco.toml --only design,bench --out build/signoff-bench-$(ECO_TOP_VARIANT)
+
+eco-latency: eco-bench
+	-bash scripts/flat_timing.sh --sdc func=constraints/mme_top_func.sdc --corners SS $(eco_flat_inputs) \
+	  --out build/flat_$(ECO_TOP_VARIANT)/latency
+	tclsh scripts/latency_check.tcl build/signoff-bench-$(ECO_TOP_VARIANT)/bench build/flat_$(ECO_TOP_VARIANT)/latency/func_SS.figures
+
+eco-ir-sum:
+	python3 scripts/ir_sum.py --top build/signoff/mme_top_eco/report.json \
+	  --partition build/signoff/mme_bank/report.json --partition build/signoff/mme_seq_eco/report.json
+
+# The sequencer's power grid against the base's
+# Sign-off's [frozen] table has no key for the grid alone, so this own check
+# compares the supply nets' special wires, vias and ports. Its fault target
+# moves one strap in a copy and must see the check fail.
+.PHONY: eco-grid-frozen eco-grid-frozen-fault
+eco-grid-frozen:
+	GRID_BASE=$(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.odb GRID_CHECK=$(eco_seq_results)/6_final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/grid_frozen.tcl
+
+eco-grid-frozen-fault:
+	mkdir -p build/faults
+	FAULT_IN=$(eco_seq_results)/6_final.odb FAULT_OUT=build/faults/grid_moved_strap.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/faults/grid_moved_strap.tcl
+	! GRID_BASE=$(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.odb GRID_CHECK=build/faults/grid_moved_strap.odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/grid_frozen.tcl
+	@echo "eco-grid-frozen-fault: the grid check failed on the moved strap, as it must"
+
+# The change order's size: cells added and moved by sign-off's frozen check,
+# against the base sequencer's cells
+.PHONY: eco-size
+eco-size:
+	python3 scripts/eco_size.py --report build/signoff/mme_seq_eco/report.json \
+	  --base-netlist $(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.v

@@ -7,8 +7,9 @@ cd "$root"
 
 usage() {
   echo "usage: scripts/scan_shift.sh [--stage STAGE] [--partition-stage STAGE] [--odb FILE] [--netlist FILE]"
-  echo "                            [--simulator verilator|icarus] LEVEL"
+  echo "                            [--partition-odb PARTITION=FILE] [--simulator verilator|icarus] LEVEL"
   echo "  LEVEL is mme_bank, mme_seq or mme_top; STAGE is 6_final (default), 5_route, 4_cts or 3_place"
+  echo "  --partition-odb gives the top a partition's database other than its base variant's"
   echo "  icarus is four-state and slower; SCAN_OUT moves the work folder from build/scan/LEVEL"
   exit 2
 }
@@ -20,12 +21,18 @@ odb=""
 netlist=""
 level=""
 simulator=verilator
+declare -A partition_odb=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --stage) stage="$2"; shift 2 ;;
     --partition-stage) partition_stage="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     --netlist) netlist="$2"; shift 2 ;;
+    --partition-odb)
+      case "${2%%=*}" in
+        mme_bank|mme_seq) partition_odb[${2%%=*}]="${2#*=}"; shift 2 ;;
+        *) usage ;;
+      esac ;;
     --simulator) simulator="$2"; shift 2 ;;
     -h|--help) usage ;;
     -*) usage ;;
@@ -97,7 +104,7 @@ flops=$(count_flops "$netlist")
 if [ "$level" = mme_top ]; then
   for partition in mme_bank mme_seq; do
     partition_netlist="$out/$partition.v"
-    write_netlist "$partition" "build/flow/$partition/results/asap7/$partition/base/$partition_stage.odb" "$partition_netlist"
+    write_netlist "$partition" "${partition_odb[$partition]:-build/flow/$partition/results/asap7/$partition/base/$partition_stage.odb}" "$partition_netlist"
     copies=$(grep -cE "^ +$partition +[^ ]+ +\(" "$netlist" || true)
     [ "$copies" -gt 0 ] || fail "$netlist instantiates no $partition"
     flops=$((flops + copies * $(count_flops "$partition_netlist")))

@@ -4,8 +4,11 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
-# Take another RTL folder, laid out like rtl/, as the first argument
-rtl="${1:-rtl}"
+# Take another RTL folder, laid out like rtl/, as the first argument, and
+# the model and bench from another tree laid out like this one (XCHECK_TREE)
+tree="${XCHECK_TREE:-.}"
+rtl="${1:-$tree/rtl}"
+[ -f "$tree/model/mme_ref.sv" ] && [ -f "$tree/tb/mme_tb.sv" ] || { echo "xcheck: FAIL (no model or bench under $tree)"; exit 1; }
 out="${XCHECK_OUT:-build/xcheck}"
 mkdir -p "$out"
 
@@ -25,7 +28,7 @@ CELL
 # Compile the bench with the design
 echo "xcheck: compiling $rtl with Icarus"
 if ! iverilog -g2012 -o "$out/mme_tb.vvp" -s mme_tb \
-  "$rtl"/*.sv "$rtl"/sram/*.sv "$out/icg_cell.v" model/mme_ref.sv tb/*.sv > "$out/compile.log" 2>&1; then
+  "$rtl"/*.sv "$rtl"/sram/*.sv "$out/icg_cell.v" "$tree/model/mme_ref.sv" "$tree"/tb/*.sv > "$out/compile.log" 2>&1; then
   cat "$out/compile.log"
   echo "xcheck: FAIL (Icarus could not compile the design)"
   exit 1

@@ -15,7 +15,9 @@ gds = "build/flow/mme_seq/results/asap7/mme_seq/$variant/6_final.gds"
 # placement, power grid and clock tree. The ECO moves and removes no base
 # cell, because the gates that it frees stay in place as tied spares, and
 # the change adds no register, so the clock tree keeps its cells, places
-# and sinks. The grid is not compared by layer, for the reason given.
+# and sinks. The grid is not compared by layer, for the reason given; the
+# project's own check (make eco-grid-frozen) compares the supply nets' special
+# wires, vias and ports with the base's instead.
 [frozen]
 start = "build/flow/mme_seq/results/asap7/mme_seq/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -415,6 +415,33 @@ if { $unguided > 0 } {
   error "ECO: $unguided touched nets have no guides"
 }
 
+# Keep only the touched nets' guides where asked
+# The database still holds the base route's guides of every net (328,762
+# on the sequencer, against 10,934 for its ECO's touched nets). The
+# detailed router's first passes route only nets without wires, so with
+# ECO_ROUTE_TOUCHED_ONLY an untouched net keeps its wires and loses its
+# guides, and the router reads only the touched nets' guides. Each pass
+# still sweeps the whole block, so a pass takes about as long as the base
+# route's first one. The base revision's rounds leave this off and route as
+# before.
+proc clear_untouched_guides { block } {
+  if { ![eco_setting ECO_ROUTE_TOUCHED_ONLY 0] } {
+    return
+  }
+  set cleared 0
+  foreach net [routed_nets $block] {
+    set name [$net getName]
+    if { ![dict exists $::rerouted $name] && ![dict exists $::freed_nets $name]
+         && [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "ECO: guides cleared on $cleared untouched nets with wires"
+}
+set ::freed_nets [dict create]
+clear_untouched_guides $block
+
 # Route with the flow's settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/${result_stage}_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -430,7 +457,6 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the round did not touch, ten minutes into a route. That net's wires
 # are destroyed too, and the route starts again.
-set ::freed_nets [dict create]
 proc route_freeing_pins { route_args } {
   set block [ord::get_db_block]
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
@@ -462,6 +488,11 @@ proc route_freeing_pins { route_args } {
       puts "ECO: pin $pin has no access point, wires of net [$net getName] destroyed"
     }
     puts "ECO: detailed route $attempt stopped on DRT-1231, $freed more nets to route"
+    if { [eco_setting ECO_ROUTE_TOUCHED_ONLY 0] } {
+      # The freed nets lost their guides with the untouched ones
+      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+      clear_untouched_guides $block
+    }
   }
   error "ECO: detailed route stopped on DRT-1231 five times"
 }

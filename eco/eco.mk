@@ -101,6 +101,12 @@ eco-seq-route:
 	  SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow run
 	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill ECO_ROUTE_TOUCHED_ONLY=1 \
 	  RUN_LOG_NAME_STEM=6_eco_fast run
+	$(MAKE) eco-seq-finish
+
+# The flow's final report and GDS on the routed variant
+.PHONY: eco-seq-finish
+eco-seq-finish:
+	@test -f $(eco_seq_results)/6_1_fill.odb || { echo "eco-seq: no routed variant, run make eco-seq-route first"; exit 1; }
 	$(MAKE) $(eco_seq_args) do-6_report
 	cp $(eco_seq_results)/6_1_fill.sdc $(eco_seq_results)/6_final.sdc
 	$(MAKE) $(eco_seq_args) do-gds

@@ -58,6 +58,14 @@ eco_seq_round = $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl ECO
 ECO_SEQ_SETUP_MOVES ?= vt_swap,sizeup,swap
 ECO_SEQ_HOLD_MARGIN ?= 10
 
+# Route the clock tree's root nets without their non-default rules, which
+# the router applies anew to their kept wires (flow/scripts/eco.tcl), and
+# free up front the scan-enable net whose flop pin the router found without
+# an access point in two routes of run r23's sequencer, each 20 minutes
+# into its first pass (u_rdq/word_q[8][49], pin SE). The net's name is the
+# base's, which repeats exactly at a fixed thread count.
+ECO_SEQ_FREE_NETS ?= net5437
+
 .PHONY: eco-seq eco-seq-design eco-seq-diff eco-seq-edit eco-seq-route
 eco-seq:
 	$(MAKE) eco-tree
@@ -99,8 +107,8 @@ eco-seq-edit:
 eco-seq-route:
 	$(MAKE) $(eco_seq_round) CORNERS=slow ECO_SOURCE=6_eco_edit ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 \
 	  SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow run
-	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill ECO_ROUTE_TOUCHED_ONLY=1 \
-	  RUN_LOG_NAME_STEM=6_eco_fast run
+	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill \
+	  ECO_LIFT_NDR=1 ECO_FREE_NETS="$(ECO_SEQ_FREE_NETS)" RUN_LOG_NAME_STEM=6_eco_fast run
 	$(MAKE) eco-seq-finish
 
 # The flow's final report and GDS on the routed variant

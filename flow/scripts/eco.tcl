@@ -368,6 +368,18 @@ if { [eco_setting ECO_SKIP_ROUTE 0] } {
   exit
 }
 
+# Free the nets named in ECO_FREE_NETS up front
+# A net whose pin the router once found without an access point (DRT-1231)
+# can be named here, so that its wires are destroyed and routed anew with
+# the touched nets, and the route does not stop on it a pass into its run.
+foreach name [eco_setting ECO_FREE_NETS ""] {
+  if { [$block findNet $name] == "NULL" } {
+    error "ECO: ECO_FREE_NETS names net $name, which the database does not have"
+  }
+  dict set touched $name 1
+  puts "ECO: net $name freed up front (ECO_FREE_NETS)"
+}
+
 # Destroy the wires of the touched nets only
 # The detailed router keeps every other net's wires, and routes the nets
 # without wires along the guides that the global route gave them.
@@ -415,32 +427,7 @@ if { $unguided > 0 } {
   error "ECO: $unguided touched nets have no guides"
 }
 
-# Keep only the touched nets' guides where asked
-# The database still holds the base route's guides of every net (328,762
-# on the sequencer, against 10,934 for its ECO's touched nets). The
-# detailed router's first passes route only nets without wires, so with
-# ECO_ROUTE_TOUCHED_ONLY an untouched net keeps its wires and loses its
-# guides, and the router reads only the touched nets' guides. Each pass
-# still sweeps the whole block, so a pass takes about as long as the base
-# route's first one. The base revision's rounds leave this off and route as
-# before.
-proc clear_untouched_guides { block } {
-  if { ![eco_setting ECO_ROUTE_TOUCHED_ONLY 0] } {
-    return
-  }
-  set cleared 0
-  foreach net [routed_nets $block] {
-    set name [$net getName]
-    if { ![dict exists $::rerouted $name] && ![dict exists $::freed_nets $name]
-         && [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "ECO: guides cleared on $cleared untouched nets with wires"
-}
 set ::freed_nets [dict create]
-clear_untouched_guides $block
 
 # Route with the flow's settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/${result_stage}_drc.rpt -verbose 1]
@@ -488,13 +475,28 @@ proc route_freeing_pins { route_args } {
       puts "ECO: pin $pin has no access point, wires of net [$net getName] destroyed"
     }
     puts "ECO: detailed route $attempt stopped on DRT-1231, $freed more nets to route"
-    if { [eco_setting ECO_ROUTE_TOUCHED_ONLY 0] } {
-      # The freed nets lost their guides with the untouched ones
-      global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-      clear_untouched_guides $block
-    }
   }
   error "ECO: detailed route stopped on DRT-1231 five times"
+}
+
+# Lift the non-default rules of the nets kept as they are
+# With ECO_LIFT_NDR, every net that keeps its wires and has a non-default
+# rule (the clock tree's root nets, at double spacing) loses it for the
+# detailed route and gets it back after. Read back from the database, their
+# wires' vias on cell pins beside the rails count against the rule's
+# double spacing, where the base route had routed them clean: on the
+# sequencer, 231 of 573 markers after the ECO route's second pass were of
+# that kind, on nets that the ECO did not touch.
+set lifted [list]
+if { [eco_setting ECO_LIFT_NDR 0] } {
+  foreach net [routed_nets $block] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && ![dict exists $rerouted [$net getName]] } {
+      lappend lifted [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO: non-default rules lifted from [llength $lifted] nets that keep their wires"
 }
 
 # Route the touched nets in detail
@@ -513,6 +515,13 @@ if { [dict size $rerouted] > 0 && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_
     set markers [drt::detailed_route_num_drvs]
     incr antenna_rounds
   }
+}
+foreach pair $lifted {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+if { [llength $lifted] > 0 } {
+  puts "ECO: non-default rules put back on [llength $lifted] nets"
 }
 set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
 foreach name [dict keys $::freed_nets] {

@@ -79,9 +79,20 @@ set channel [open $::env(SETUP_VT_LIST) w]
 set swaps 0
 set margin_time [expr { $margin * 1e-12 }]
 set before [sta::worst_slack_cmd max]
+# The endpoints are listed first and each one's worst path is found anew,
+# because a swap leaves the path ends found before it stale: on the
+# read-sharing sequencer, with several endpoints under the margin, reading
+# the second one after the first one's swaps crashed the session.
+set endpoints [list]
 foreach path_end [find_timing_paths -path_delay max -slack_max [expr { $margin - 1e-3 }] -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [$path_end pin]
-  foreach item [path_cells $path_end] {
+  lappend endpoints [$path_end pin]
+}
+foreach endpoint $endpoints {
+  set ends [find_timing_paths -path_delay max -to $endpoint -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    continue
+  }
+  foreach item [path_cells [lindex $ends 0]] {
     if { [endpoint_slack $endpoint] >= $margin_time } {
       break
     }

@@ -123,3 +123,68 @@ What was not checked
   (commit bbf7ecc). With it, ``signoff run signoff/mme_top_eco.toml --only
   design,bench`` passed 15 of 15 runs on the patched RTL.
 - ``make signoff`` does not build the read-sharing revision yet.
+
+Run s2: the touched nets' route and sign-off
+--------------------------------------------
+
+Run s2 took run s1's edit and slow round (``6_eco_slow``, 595 touched nets)
+and ran the fast round and its detailed route again, each time on eight
+threads, with one change to the route at a time. The markers after each
+pass of the detailed router were:
+
+========================== ============== ============== ============== ==============
+Route                      Pass 1         Pass 2         Pass 3         Pass 4
+========================== ============== ============== ============== ==============
+Only the touched nets'     4,175 (27.0    1,918 (26.4    1,861 (15.0    stopped
+guides kept; the           min), after a  min)           min)
+scan-enable net freed      first try
+after DRT-1231             stopped 20 min
+                           in on
+                           DRT-1231
+Every net's guides; the    2,617 (34.4    573 (34.6      stopped        
+scan-enable net freed up   min, six       min)
+front                      threads)
+Every net's guides; the    2,135 (8.2     157 (6.7 min)  111 (0.9 min)  0 (0.6 min)
+scan-enable net freed up   min)
+front; the non-default
+rules of the nets kept as
+they are lifted for the
+route
+========================== ============== ============== ============== ==============
+
+The second route's marker report after its second pass named the cause of
+its slowness: 231 of its 573 markers were metal spacing on M1 and M2
+between VDD or VSS and one of the clock tree's root nets, whose wires the
+ECO had not touched. Those nets carry a non-default rule at double spacing.
+Read back from the database, their vias on the pins of cells beside the
+rails count against that spacing, though the base's route had routed them
+clean. With the rules lifted from the 142 nets that keep their wires, and
+put back after the route, a pass took a third of the time and the route
+ended clean after four passes. The scan-enable net ``net5437`` is freed up
+front (``ECO_SEQ_FREE_NETS`` in ``eco/eco.mk``), because its flop pin
+``u_rdq/word_q[8][49]/SE`` had no access point in two routes, each time 20
+minutes into the first pass.
+
+.. code-block:: text
+
+   ECO: net net5437 freed up front (ECO_FREE_NETS)
+   ECO: 596 touched nets to route (318 new) of 32475 signal nets
+   ECO: non-default rules lifted from 142 nets that keep their wires
+   ECO: non-default rules put back on 142 nets
+   ECO: 0 nets freed for pin access (DRT-1231), detailed route 17.4 minutes
+   ECO: nets_rerouted 596 of 32475
+   ECO fast after: setup WNS 155.0 ps, TNS 0.0 ps, 0 endpoints; hold WNS 11.9 ps, TNS 0.0 ps, 0 endpoints; 0 slew, 0 capacitance violations
+   ECO fast after: 0 router markers
+
+The fast round took 19.2 minutes in all. The flow's final stage then
+crashed in its setup Vt query, which had several endpoints under its 5 ps
+margin for the first time and read a path end left stale by its first
+swaps (fixed in ``flow/scripts/setup_vt_query.tcl``, commit 2c3c044). Run
+again, it found setup at SS at -22.3 ps on the query's own extraction and
+swapped two cells to their SLVT twins (+8.5 ps after), with hold at FF at
++8.1 ps.
+
+The fast round ran in a scratch build with the committed scripts of commit
+9c01f39, on a copy of run s1's ``6_eco_slow``; its results were copied into
+run r23's build, where ``make eco-seq-finish`` and the sign-off below ran
+at commit 2c3c044.

@@ -46,6 +46,21 @@ proc endpoint_slack { pin } {
   return [[lindex $ends 0] slack]
 }
 
+# Whether a cell drives a clock net
+# The path's pins begin at the clock's source, so the clock tree's buffers
+# are on it too. They stay as the tree builder left them: on the
+# read-sharing sequencer the query swapped a leaf buffer of the tree, which
+# that revision's frozen clock tree refuses.
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cells of a path with their delays, slowest first
 # The path lists its pins from the endpoint back. Only combinational cells
 # that have an SLVT twin take part.
@@ -64,7 +79,8 @@ proc path_cells { path_end } {
     }
     if { $previous != "" && [get_property $pin direction] == "output" && $inst == [lindex $previous 0] } {
       set master [[$inst getMaster] getName]
-      if { [regexp {_ASAP7_75t_(R|L)$} $master] && ![regexp {^(SDF|DFF|DLL|ICG)} $master] } {
+      if { [regexp {_ASAP7_75t_(R|L)$} $master] && ![regexp {^(SDF|DFF|DLL|ICG)} $master]
+           && ![drives_clock $inst] } {
         set delay [expr { [get_property $pin arrival_max_rise] - [lindex $previous 1] }]
         lappend cells [list $inst $delay]
       }

@@ -47,8 +47,8 @@ eco-seq-synth: $(FLOW_BUILD)/mme_seq/constraints.sdc
 # hold at FF against the base's extraction, and the last one routes only
 # the nets that the edit and the repairs touched, into 6_1_fill. ORFS's
 # final report and GDS steps finish the variant by their do- targets.
-eco_seq_round = $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl ECO_FROM=$(ECO_SEQ_VARIANT) \
-  ECO_HOLD_MARGIN=$(ECO_SEQ_HOLD_MARGIN) ECO_SPEF=$(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.spef
+eco_seq_round = $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl ECO_FROM=$(ECO_SEQ_VARIANT)
+eco_seq_base_spef = ECO_HOLD_MARGIN=$(ECO_SEQ_HOLD_MARGIN) ECO_SPEF=$(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.spef
 
 # Repair the change's paths by cell size and Vt alone
 # Every buffer that repair adds counts against the change order's 1% of
@@ -105,11 +105,30 @@ eco-seq-edit:
 	  RUN_LOG_NAME_STEM=6_eco_edit run
 
 eco-seq-route:
-	$(MAKE) $(eco_seq_round) CORNERS=slow ECO_SOURCE=6_eco_edit ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 \
+	$(MAKE) $(eco_seq_round) $(eco_seq_base_spef) CORNERS=slow ECO_SOURCE=6_eco_edit ECO_RESULT=6_eco_slow ECO_SKIP_ROUTE=1 \
 	  SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow run
-	$(MAKE) $(eco_seq_round) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_1_fill \
+	$(MAKE) $(eco_seq_round) $(eco_seq_base_spef) CORNERS=fast ECO_SOURCE=6_eco_slow ECO_RESULT=6_eco_routed \
 	  ECO_LIFT_NDR=1 ECO_FREE_NETS="$(ECO_SEQ_FREE_NETS)" RUN_LOG_NAME_STEM=6_eco_fast run
+	$(MAKE) eco-seq-reroute
 	$(MAKE) eco-seq-finish
+
+# Repair on the routed ECO's own extraction, and route what that touched
+# The first rounds repair on placement estimates for the new nets: on run
+# r23's sequencer they left +10.5 ps of setup at SS, and the routed result
+# read -22.3 ps on its own extraction, on the new compare's paths into the
+# issue stage's ready flags. These rounds read the routed result's
+# extraction, repair setup at SS by Vt and size again and hold at FF down
+# to a smaller margin, and route the nets that they touched.
+ECO_SEQ_ROUTED_HOLD_MARGIN ?= 3
+eco_seq_routed_spef = ECO_SPEF=$(eco_seq_results)/6_eco_routed.spef
+
+.PHONY: eco-seq-reroute
+eco-seq-reroute:
+	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) CORNERS=slow ECO_SOURCE=6_eco_routed ECO_RESULT=6_eco_slow2 \
+	  ECO_SKIP_ROUTE=1 SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow2 run
+	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) ECO_HOLD_MARGIN=$(ECO_SEQ_ROUTED_HOLD_MARGIN) CORNERS=fast \
+	  ECO_SOURCE=6_eco_slow2 ECO_RESULT=6_1_fill ECO_LIFT_NDR=1 ECO_FREE_NETS="$(ECO_SEQ_FREE_NETS)" \
+	  RUN_LOG_NAME_STEM=6_eco_fast2 run
 
 # The flow's final report and GDS on the routed variant
 .PHONY: eco-seq-finish

@@ -35,7 +35,8 @@ if { ![file exists $source_odb] } {
 # Find the nets that earlier rounds left to route
 # A round that does not route writes the nets that it and the rounds before
 # it touched beside its database, and the next round starts from that list.
-# Only a routed source may come without one.
+# Only a routed source (a final stage, or one that a routing round wrote
+# with its list of rerouted nets) may come without one.
 set carried_file $source_dir/${source_stage}_touched_nets.txt
 set touched_file $::env(RESULTS_DIR)/${result_stage}_touched_nets.txt
 set carried [list]
@@ -43,7 +44,7 @@ if { [file exists $carried_file] } {
   set stream [open $carried_file]
   set carried [split [string trim [read $stream]] "\n"]
   close $stream
-} elseif { $source_stage ni { 6_final 6_1_fill } } {
+} elseif { $source_stage ni { 6_final 6_1_fill } && ![file exists $source_dir/${source_stage}_rerouted_nets.txt] } {
   error "ECO: $source_variant/$source_stage is no routed stage and has no list of touched nets ($carried_file)"
 }
 puts "ECO: $round_corner corner, $source_variant/$source_stage to $::env(FLOW_VARIANT)/$result_stage"

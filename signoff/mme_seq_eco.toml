@@ -14,8 +14,8 @@ gds = "build/flow/mme_seq/results/asap7/mme_seq/$variant/6_final.gds"
 # The change order keeps the sequencer's ports, pins, outline, macro
 # placement, power grid and clock tree. The ECO's edit moves and removes no
 # base cell, because the gates that it frees stay in place as tied spares;
-# its slow repair round resized twelve cells that its legalization then
-# moved (under except).
+# its slow repair rounds resized thirteen cells that their legalization
+# then moved (under except).
 # The change adds no register, so the clock tree keeps its cells, places
 # and sinks. The grid is not compared by layer, for the reason given; the
 # project's own check (make eco-grid-frozen) compares the supply nets' special
@@ -23,8 +23,8 @@ gds = "build/flow/mme_seq/results/asap7/mme_seq/$variant/6_final.gds"
 [frozen]
 start = "build/flow/mme_seq/results/asap7/mme_seq/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_decode._1001_", "u_decode._1007_", "u_decode._1028_", "u_decode._1198_", "u_decode._1201_", "u_decode._1554_", "spare_u_issue_gate_9", "spare_u_issue_gate_10", "u_issue._3741_", "u_decode.place5211", "u_decode.place5210", "u_decode.place4421"]
-reason = "the twelve cells under except are cells that the slow round's setup repair upsized or gave a faster Vt, and that its legalization, with every unchanged cell held, then moved; they count in cells_moved against the change order's 1% of the sequencer's cells, and every other cell and macro keeps its place. The power grid is left out: [frozen] layers compares every wire, via and fill shape on a layer, and the grid's layers M1, M2, M5 and M6, and the vias from M1 to M6, also carry the signal wires of the nets that the ECO routes again; the ECO edits no supply net, and the grid and ir checks judge the grid"
+except = ["u_decode._1001_", "u_decode._1007_", "u_decode._1028_", "u_decode._1198_", "u_decode._1201_", "u_decode._1554_", "spare_u_issue_gate_9", "spare_u_issue_gate_10", "spare_u_issue_gate_15", "u_issue._3741_", "u_decode.place5211", "u_decode.place5210", "u_decode.place4421"]
+reason = "the thirteen cells under except are cells that the slow rounds' setup repair upsized or gave a faster Vt, and that their legalization, with every unchanged cell held, then moved; they count in cells_moved against the change order's 1% of the sequencer's cells, and every other cell and macro keeps its place. The power grid is left out: [frozen] layers compares every wire, via and fill shape on a layer, and the grid's layers M1, M2, M5 and M6, and the vias from M1 to M6, also carry the signal wires of the nets that the ECO routes again; the ECO edits no supply net, and the grid and ir checks judge the grid"
 
 [[mode]]
 name = "func"

@@ -246,13 +246,13 @@ eco-xcheck:
 
 eco-targets:
 	$(MAKE) $(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(eco_seq_results)/6_final.odb run
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_NAME=mme_seq_eco CHECK_ODB=$(eco_seq_results)/6_final.odb run
 	$(MAKE) $(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
-	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(eco_seq_results)/6_final.odb run
+	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_NAME=mme_seq_eco CHECK_ODB=$(eco_seq_results)/6_final.odb run
 	$(MAKE) $(call flow_args,mme_top) FLOW_VARIANT=$(ECO_TOP_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(eco_top_results)/6_final.odb run
+	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_NAME=mme_top_eco CHECK_ODB=$(eco_top_results)/6_final.odb run
 	$(MAKE) $(call flow_args,mme_top) FLOW_VARIANT=$(ECO_TOP_VARIANT) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
-	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(eco_top_results)/6_final.odb run
+	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_NAME=mme_top_eco CHECK_ODB=$(eco_top_results)/6_final.odb run
 
 eco-flat-timing:
 	bash scripts/flat_timing.sh --jobs 2 $(eco_flat_inputs) --out build/flat_$(ECO_TOP_VARIANT)

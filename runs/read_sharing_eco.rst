@@ -181,10 +181,30 @@ crashed in its setup Vt query, which had several endpoints under its 5 ps
 margin for the first time and read a path end left stale by its first
 swaps (fixed in ``flow/scripts/setup_vt_query.tcl``, commit 2c3c044). Run
 again, it found setup at SS at -22.3 ps on the query's own extraction and
-swapped two cells to their SLVT twins (+8.5 ps after), with hold at FF at
-+8.1 ps.
+reached +8.5 ps by swapping two cells, one of them a leaf buffer of the
+clock tree (``clkbuf_3_4_0_clk_regs``). Sign-off of that result passed every
+check but the frozen one, which refused the buffer's new Vt and twelve base
+cells that the slow round had resized and moved. The query now leaves cells
+that drive clock nets alone (commit 566f3c6); without the buffer its Vt
+swaps reached only -1.0 ps, and the stage stopped.
 
-The fast round ran in a scratch build with the committed scripts of commit
-9c01f39, on a copy of run s1's ``6_eco_slow``; its results were copied into
-run r23's build, where ``make eco-seq-finish`` and the sign-off below ran
-at commit 2c3c044.
+The first rounds had repaired setup on placement estimates for the new
+nets. Two more rounds (``make eco-seq-reroute``) now read the routed
+result's own extraction: the slow one repaired setup at SS by Vt and size
+again, from -22.3 ps to +10.5 ps, and touched 65 nets; the fast one, with a
+hold margin of 3 ps, added nothing and routed those nets and the
+scan-enable net again (66 nets, 13.7 minutes, clean after four passes):
+
+.. code-block:: text
+
+   ECO slow before: setup WNS -22.3 ps, TNS -149.5 ps, 10 endpoints; hold WNS 19.6 ps, TNS 0.0 ps, 0 endpoints; 0 slew, 0 capacitance violations
+   ECO: 2 cells of the source moved by legalization
+   ECO slow after, not routed: setup WNS 10.5 ps, TNS 0.0 ps, 0 endpoints; hold WNS 19.6 ps, TNS 0.0 ps, 0 endpoints; 0 slew, 0 capacitance violations
+   ECO: 66 touched nets to route (10 new) of 32477 signal nets
+   ECO: 0 nets freed for pin access (DRT-1231), detailed route 13.7 minutes
+   ECO fast after: 0 router markers
+
+The first fast round ran in a scratch build with the committed scripts of
+commit 9c01f39, on a copy of run s1's ``6_eco_slow``; its result was copied
+into run r23's build as ``6_eco_routed``, where the two later rounds, the
+final stage and the sign-off below ran at commit 5e2a51b.

@@ -1,8 +1,11 @@
 # Floorplan and scan target check
 
 set level $::env(DESIGN_NAME)
+# A revision's run names its pending rows by CHECK_NAME (mme_seq_eco, say),
+# and is judged as its level
+set name [expr { [info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $level }]
 set database [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb" }]
-puts "check_floorplan: $level on $database"
+puts "check_floorplan: $name ($level) on $database"
 read_db $database
 set block [ord::get_db_block]
 set failures 0
@@ -15,8 +18,8 @@ set pending_file [file join [file dirname [info script]] .. signoff pending]
 if { [file exists $pending_file] } {
   set stream [open $pending_file]
   foreach line [split [read $stream] "\n"] {
-    if { [regexp "^check_floorplan/$level/(\\S+)\\s+(.*)$" $line -> name reason] } {
-      dict set pending $name $reason
+    if { [regexp "^check_floorplan/$name/(\\S+)\\s+(.*)$" $line -> item reason] } {
+      dict set pending $item $reason
     }
   }
   close $stream
@@ -384,7 +387,7 @@ report supplies [expr { [llength $loose] == 0 }] "[llength $loose] supply pins o
 
 # Finish
 if { $failures > 0 } {
-  puts "check_floorplan: $level FAIL, $failures checks missed"
+  puts "check_floorplan: $name FAIL, $failures checks missed"
   exit 1
 }
-puts "check_floorplan: $level PASS"
+puts "check_floorplan: $name PASS"

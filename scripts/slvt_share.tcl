@@ -1,6 +1,10 @@
 # SLVT share check
 
 set level $::env(DESIGN_NAME)
+# A revision's run names its pending row by CHECK_NAME (mme_seq_eco, say)
+if { [info exists ::env(CHECK_NAME)] } {
+  set level $::env(CHECK_NAME)
+}
 set database [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb" }]
 set limit 25.0
 puts "slvt_share: $level on $database"

@@ -412,14 +412,18 @@ Known misses
 
 The base revision has no known miss: run r23 gave SIGNOFF PASS at every
 level, and flat timing, read latency, scan shift and the IR sum passed in
-the same run. The read-sharing revision is not signed off:
+the same run. The read-sharing revision signed off at every level in run
+s2, on run r23's build; the release run of both revisions from a clean
+checkout has not been run.
 
 ================================ ============================================ =========
 Miss                             Figure                                       Run
 ================================ ============================================ =========
-Read-sharing revision            Its ECO stage places 255 gates and 18 slew   r23's
-                                 buffers (0.70% of the sequencer's cells) on  sequencer
-                                 the base; its detailed route, its sign-off
-                                 and its hand-off views are not done.
+Read-sharing sequencer's         57.3% of the core, against 56% and the       s2
+utilization                      floorplan check's 55 to 57%: the change
+                                 order adds 224 cells on the frozen outline
+Release run                      Not run: the hand-off views of both          none
+                                 revisions come from runs r23 and s2, not
+                                 from one clean build
 ================================ ============================================ =========
 

@@ -653,7 +653,9 @@ fails ``test=hazards``. An earlier run of the top's draw left one survivor
 that this run proved equivalent: bit 0 of the slot number inverted in the
 fetch queue's write (``slot < 32'(group_size_q)`` for slot 1 read as slot
 0). It differs only for a group of one entry, and a group holds four entries
-at a wrap and three or four otherwise, so no input can show it.
+at a wrap and three or four otherwise, so no input can show it. In run s2
+the read-sharing top's sign-off drew it again, and there it survived
+without a proof (30 of 30 and 19 of 20); it is listed as a survivor.
 
 Models
 ------
@@ -721,7 +723,17 @@ moves one M5 strap of VDD by a track in a copy of the revision's database
 seen to fail so on the ECO's placed database before routing (``VDD 16045
 shapes in the base, 16045 checked, 1 lost and 1 added``).
 
+Run s2 ran the read-sharing revision's checks on run r23's build:
+sign-off's gate-level simulation passed 12 of 12 runs on the patched
+sequencer's routed netlist and 24 of 24 on the read-sharing top, and its
+equivalence (against the resynthesized patched RTL) and RTL checks passed
+at both levels. The scan shift simulation flushed every chain of the
+patched sequencer (4) and of the read-sharing top with its partitions (8
+chains, 9,202 registers), and the four-state check passed on the patched
+RTL, model and bench.
+
 Not yet run
 -----------
 
-The read-sharing revision's gate-level simulation.
+The release run: both revisions from one clean checkout with
+``signoff run --release`` on every level.

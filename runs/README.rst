@@ -115,18 +115,38 @@ r23   1b920ee   mme_seq   signoff    +7.5      0         +13.1    0        0    
 r23   1b920ee   mme_top   ECO eco,   +0.3      0         +15.3    0        0     292        Closure in the base
 eco                       signoff                                                           flow
 s1    r23's     mme_seq   ECO edit   +10.5     0         +13.1    n/a      n/a   n/a        Read-sharing ECO of
-      sequencer,          and                                                               the sequencer
+      mme_seq,            and                                                               the sequencer
       ffdbc7c             repair,
-      to 6cae09f          placed
+      to                  placed
+      6cae09f
+s2    s1's      mme_seq   ECO route  n/a       n/a       n/a      0        1,861 n/a        Read-sharing ECO of
+      edit,               (touched                                                          the sequencer
+      698a7a0             nets'
+                          guides),
+                          stopped
+s2    s1's      mme_seq   ECO route  n/a       n/a       n/a      0        573   n/a        Read-sharing ECO of
+      edit,               (all                                                              the sequencer
+      9c01f39             guides),
+                          stopped
+s2    s1's      mme_seq   ECO        +8.5      0         +8.1     0        0     4,321      Read-sharing ECO of
+      edit,               signoff                                                           the sequencer
+      2c3c044             (frozen
+                          failed)
+s2    s1's      mme_seq   ECO        +5.7      0         +11.6    0        0     4,321      Read-sharing ECO of
+      edit,               rerouted,                                                         the sequencer
+      5e2a51b             signoff
+s2    r23's     mme_top   ECO top    +0.3      0         +15.3    0        0     292        Read-sharing ECO of
+      top,                share,                                                            the sequencer
+      5e2a51b             signoff
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, t3, e1 and t6's ECO row are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, t3, e1, s2's sign-off rows and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
 the router's markers (the DRC deck passed on runs r7, r9, r21, r22 and r23). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and
 runs t4, t5 and t6's global-route rows the flow's own after global routing, and run s1's the ECO stage's own after its repair rounds (placement parasitics for new nets), slow corner for setup and
-both corners for hold. Run t6's ECO-row hold is flat timing's at FF, since sign-off stopped before its summary.
+both corners for hold. Run s2's stopped routes give the router's markers after the last pass that each ended (the third and the second). Run t6's ECO-row hold is flat timing's at FF, since sign-off stopped before its summary.
 
 The records in this folder are *First synthesis*, *First placement of the
 partitions*, *Placement on the derived floorplan*, *Global routing of the

@@ -104,25 +104,17 @@ The figures of this run come from the stage's own logs, with the base
 read from its own extraction and the new nets from placement. Sign-off has
 not judged them.
 
-What was not checked
---------------------
+What run s1 left open
+---------------------
 
-- The routed result has not been signed off, so sign-off's cells_added,
-  cells_moved and nets_rerouted, the equivalence and RTL checks, timing on
-  extracted wires and the layout checks are still to come. The slow round
-  legalized its 29 upsized cells with every other cell held. In the
-  restarted route its own count read ``ECO: 12 cells of the source moved by
-  legalization``, which with the 222 added cells makes 234, 0.73% of the
-  base's 31,888, before sign-off has counted them.
-- The scan shift simulation of the share variant (``make eco-seq-scan``)
-  has not run.
-- The change adds no register, so the placement of new flops on clock leaves
-  and scan segments was neither needed nor written. The difference script
-  stops where a change adds or removes a register.
-- The patched bench reads its test cases from ``build/eco/tests/cases``
-  (commit bbf7ecc). With it, ``signoff run signoff/mme_top_eco.toml --only
-  design,bench`` passed 15 of 15 runs on the patched RTL.
-- ``make signoff`` does not build the read-sharing revision yet.
+Run s1 ended before its route, so sign-off, the scan shift simulation and
+``make signoff``'s build of the revision came later (run s2 below). The
+change adds no register, so the placement of new flops on clock leaves and
+scan segments was neither needed nor written; the difference script stops
+where a change adds or removes a register. The patched bench reads its test
+cases from ``build/eco/tests/cases`` (commit bbf7ecc), and with it
+``signoff run signoff/mme_top_eco.toml --only design,bench`` passed 15 of
+15 runs on the patched RTL.
 
 Run s2: the touched nets' route and sign-off
 --------------------------------------------
@@ -208,3 +200,62 @@ The first fast round ran in a scratch build with the committed scripts of
 commit 9c01f39, on a copy of run s1's ``6_eco_slow``; its result was copied
 into run r23's build as ``6_eco_routed``, where the two later rounds, the
 final stage and the sign-off below ran at commit 5e2a51b.
+
+Sign-off and the revision's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mme_seq_eco.toml --record`` and ``make
+signoff-mme_top_eco``'s steps (the patched sequencer's views one corner a
+session, ``make eco-top``, then ``signoff run signoff/mme_top_eco.toml
+--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mme_seq_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mme_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ====================== ======================
+Figure                           mme_seq_eco            mme_top_eco
+================================ ====================== ======================
+Setup at SS, func                +5.7 ps                +0.3 ps (the base's
+                                                        latch borrow)
+Hold at FF, func                 +11.6 ps               +15.3 ps
+Shift, setup / hold at SS        +4,778 / +40.2 ps      +1,043 / +50.3 ps
+Clock-pin slew at TT             48.3 ps                35.3 ps
+Port-register skew               30.1 ps                37.8 ps
+Static IR drop                   0.67%                  1.93%
+cells_added / moved / resized    224 / 13 / 258         0 / 0 / 0
+nets_rerouted                    862                    0
+Mutants, all / control           100% / 100%            100% / 95% (survivor
+                                                        in the fetch queue,
+                                                        see below)
+================================ ====================== ======================
+
+The ECO's size by ``make eco-size``: 224 cells added and 13 moved against
+the base netlist's 31,888, 0.74% against the change order's 1%. The
+revision's own scripts on the same build all passed: scan shift through
+every chain of the patched sequencer and of the read-sharing top (8 chains,
+9,202 registers), the four-state check on the patched RTL, model and bench,
+flat timing (func setup 0.0 ps at SS, the latch borrow, and +149.3 ps at
+FF; hold +41.6 ps at SS and +11.7 ps at FF; shift hold +40.6 ps at SS and
++11.7 ps at FF), read latency (7 of 10 cycles, hops +399.4 ps and +458.6
+ps), the IR sum (2.56% VDD, 2.40% VSS), the grid check (VDD 16,045 and VSS
+16,105 shapes, all as in the base) and its fault target. The floorplan,
+scan and SLVT targets passed but for the sequencer's utilization, 57.3%
+against 55 to 57% with the clock tree, which stands open in the pending list
+(``check_floorplan/mme_seq_eco/utilization``); SLVT is 1.1% of the
+sequencer's cells and 1.4% of the top's. ``make handoff
+HANDOFF_REVISION=share HANDOFF_RUN=s2`` then wrote 51 files.
+
+The top's mutant draw left one survivor of control logic: bit 0 of the
+slot number inverted in the fetch queue's write (``slot <
+32'(group_size_q)``), the same mutant that an earlier run of the top's draw
+proved equivalent (*Verification*, section Read-sharing revision). It
+differs only for a group of one entry, which the fetch never forms, so no
+test can catch it; it is listed here as a survivor that was not proved
+equivalent in this run.
+
+Run s2 is not a clean build. Its slow repair round is run s1's on four
+threads; its later rounds ran on eight. A clean ``make signoff`` now builds
+this revision from the base's routed sequencer in the same order, and has
+not yet been run.

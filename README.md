@@ -19,27 +19,48 @@ north edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **the base revision is signed off.** One `make signoff` from a
-clean checkout (run r23, commit 1b920ee, eight threads a level, started
-11:15 UTC on 2026-12-21) rebuilt every level
-from RTL to GDS and gave **SIGNOFF PASS** at `mme_bank` (28 checks),
-`mme_seq` (28) and `mme_top` (29, its levels check included). The top
-closed timing in its base flow and took one ECO stage that routed 31 of its
-3,822 nets again (hold at FF, -0.1 ps, one path). Every one of the
-project's own scripts passed. The run took 329 minutes. The figures
-below come from run r23 alone, recorded in `runs/signoff.csv`.
+Status: **the base revision is signed off; the read-sharing revision is
+signed off at every level on the base revision's run; release 1.0 is not
+yet made.**
 
-The read-sharing revision is **not signed off**: its ECO stage is built
-and its detailed route had not ended when this was written (see below).
+- Base revision. One `make signoff` from a clean checkout (run r23, commit
+  1b920ee, eight threads a level, started 11:15 UTC on 2026-12-21) rebuilt
+  every level from RTL to GDS and gave **SIGNOFF PASS** at `mme_bank` (28
+  checks), `mme_seq` (28) and `mme_top` (29, its levels check included).
+  The top closed timing in its base flow and took one ECO stage that routed
+  31 of its 3,822 nets again (hold at FF, -0.1 ps, one path). Every one of
+  the project's own scripts passed. The run took 329 minutes.
+- Read-sharing revision (run s2, on run r23's build, sign-off at commit
+  5e2a51b). The change order's ECO stage on r23's routed sequencer gave
+  **SIGNOFF PASS** at `mme_seq_eco` (29 checks, frozen against the base
+  included) and **SIGNOFF PASS** at `mme_top_eco` (30 checks, levels and
+  frozen included); the bank's base sign-off serves both revisions. The
+  ECO added 224 cells and moved 13 base cells, 237 of the sequencer's
+  31,888 (0.74% against the change order's 1%). Its own scripts: scan
+  shift through every chain of the sequencer and of the top, the
+  four-state check, flat timing, read latency (7 of 10 cycles), the IR sum
+  (2.56% VDD, 2.40% VSS), the size count and the grid check pass; the
+  floorplan, scan and SLVT targets pass but for the utilization. The
+  sequencer's utilization, 57.3% against the floorplan check's 55 to 57%,
+  stands open in the pending list (see below). Hand-off views: `make
+  handoff` built the base revision's from run r23 (43 files) and this
+  revision's from run s2 (51 files); they are not committed.
+- Release 1.0: the release run (`make signoff SIGNOFF_ARGS=--release` from
+  a clean checkout, both revisions) has not been run, so nothing is tagged.
+
+The figures below come from runs r23 and s2 alone, recorded in
+`runs/signoff.csv`.
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
-made:
+made, and the read-sharing revision's RTL is a patch (`eco/rtl.patch`):
 
 | Commit | Level | Change | Reason |
 |---|---|---|---|
 | a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
 | 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
+
+Base revision (run r23):
 
 | Target | Limit | Bank | Sequencer | Top (ECO variant eco) |
 |---|---|---|---|---|
@@ -64,13 +85,41 @@ made:
 | Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-Figures come from `signoff run --record` on each level in run r23
+Read-sharing revision (run s2, on run r23's build; the bank is the base's):
+
+| Target | Limit | Sequencer (`mme_seq_eco`) | Top (`mme_top_eco`) |
+|---|---|---|---|
+| Core clock, setup at SS | 1.111 ns | +5.7 ps | +0.3 ps (the base top's lockup-latch borrow) |
+| Hold, at FF | 8 ps uncertainty | +11.6 ps | +15.3 ps |
+| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,778 / +40.2 ps | +1,043 / +50.3 ps |
+| Clock-pin slew at TT | 60 ps | 48.3 ps | 35.3 ps |
+| Port-register skew | 5% of the period (55.55 ps) | 30.1 ps | 37.8 ps |
+| Utilization | 56% in both partitions | **57.3%, open** (55 to 57% in the floorplan check) | no target |
+| Static IR drop | 3% per rail, summed over levels | 0.67% (limit 0.75) | 1.93% (limit 2.25); summed with the worst partition 2.56% VDD and 2.40% VSS (`make eco-ir-sum`) |
+| SLVT share | at most 25% at every level | 1.1% | 1.4% |
+| Scan | full scan, 8 top chains | 4 chains, shift simulation passes | 8 chains, 9,202 registers, shift simulation passes |
+| Flat timing across the hierarchy | setup and hold at SS and FF | | pass: func setup 0.0 ps at SS (the latch borrow) and +149.3 ps at FF, hold +41.6 ps at SS and +11.7 ps at FF; shift hold +40.6 ps at SS and +11.7 ps at FF |
+| DRC and LVS | clean | pass, pass | pass (sampled windows), pass |
+| Router markers | none | 0 | 0 |
+| Read latency | at most 10 cycles | | 7 cycles (bench); routed hops meet the clock at SS with +399.4 ps (broadcast) and +458.6 ps (return) |
+| Change order's size | at most 1% of the sequencer's cells added or moved | 224 added, 13 moved: 237 of 31,888, 0.74% (`make eco-size`) | nothing (frozen) |
+| Frozen against the base | ports, pins, outline, grid and macro placement; the top entire | pass (ports, pins, pin order, outline, clock tree, placement with 13 moved cells under except); the grid by `make eco-grid-frozen`, pass | pass (ports, netlist, placement, clock tree, pins, pin order, base layers, outline, M1 to M9) |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** |
+
+Figures come from `signoff run --record` on each level in runs r23 and s2
 (extracted parasitics, both modes, SS, TT and FF) and from the project's
-own scripts in the same run; the record *Closure in the base flow* in
-`runs/` gives the commands and the summary. The SRAM views are typical
-only, so paths through an SRAM and its power are estimates. The DRC deck
-runs on a sample of windows. The top's setup margin at SS is the
-latch's borrow, so the flops' own paths have more.
+own scripts in the same runs; the records *Closure in the base flow* and
+*Read-sharing ECO of the sequencer* in `runs/` give the commands and the
+summaries. The SRAM views are typical only, so paths through an SRAM and
+its power are estimates. The DRC deck runs on a sample of windows. The
+top's setup margin at SS is the latch's borrow, so the flops' own paths
+have more.
+
+Run s2 is not a clean rebuild: its ECO rounds ran on run r23's routed
+sequencer in r23's build, its first route in a scratch copy of that build
+with the committed scripts, and its later rounds, final stage and sign-off
+at commit 5e2a51b. `make signoff` now builds and signs off both
+revisions from a clean checkout, but has not yet been run so.
 
 ## What is closed and what is open
 
@@ -96,32 +145,44 @@ Closed:
   nets that it touched (`nets_rerouted`, 31 of 3,822 in run r23).
 - Scripts that find objects by query: clock drivers over the slew bar and
   the cells of setup paths under 5 ps are found in the final stage and take
-  their SLVT twins.
+  their SLVT twins; the clock tree's buffers are left out of the setup
+  swaps.
 - The partitions' reset input has a minimum budget of 100 ps, so neither
   partition pads it, and the sequencer holds its unregistered `rd_ready` and
   scan inputs 20 ps beyond its budget for timing across the hierarchy.
 - Run r23: **SIGNOFF PASS** at every level of the base revision from one
   clean `make signoff`, with every own script passing.
+- The read-sharing change order: specification, review, RTL, model and
+  bench patches (`eco/`, `make eco-tree`); the bench passes 15 of 15 runs
+  on the patched RTL. Its ECO stage (`make eco-seq`) finds the nets to
+  change by simulation and an ABC proof, places 255 gates (16 on spare
+  cells, 35 on freed base gates, 204 new) and 18 slew buffers, repairs by
+  Vt and size alone on placement estimates and again on the routed
+  result's own extraction, and routes only the touched nets (596, then
+  66), with the clock root nets' non-default rules lifted for the route.
+  Run s2: **SIGNOFF PASS** at `mme_seq_eco`, **SIGNOFF PASS** (30 checks, levels and frozen included) at
+  `mme_top_eco`, and the revision's own scripts pass, with the sequencer's utilization open. The patched
+  RTL adds no register, so no flop joins a clock leaf or a scan chain.
 
 Open:
 
-- The read-sharing change order. Its specification, review, RTL, model and
-  bench patches are in (`eco/`, `make eco-tree`), and the bench passes 15
-  of 15 runs on the patched RTL. Its ECO stage (`make eco-seq`) finds the
-  nets to change by simulation and an ABC proof, places 255 gates (16 on
-  spare cells, 35 on freed base gates, 204 new) and 18 slew buffers,
-  0.70% of the sequencer's 31,888 cells before routing, and moves no base
-  cell in its edit (record *Read-sharing ECO of the sequencer*). The
-  patched RTL adds no register, so no flop joins a clock leaf or a scan
-  chain. Its detailed route, its sign-off (`make signoff-mme_seq_eco`,
-  `make signoff-mme_top_eco`), sign-off's `cells_added` and
-  `cells_moved`, the hand-off views of both revisions and release 1.0 are
-  still to come, and `make signoff` does not yet build this revision.
+- Release 1.0: the release run of both revisions from a clean checkout
+  (`make signoff SIGNOFF_ARGS=--release`) and the tag.
+- The read-sharing sequencer's utilization, 57.3% against the floorplan
+  check's 55 to 57% (the specification's 56%), listed in the pending list
+  as `check_floorplan/mme_seq_eco/utilization`: the change order adds 224
+  cells on the base's frozen outline.
+- Sign-off's frozen check has no key for the power grid alone, so the
+  read-sharing sequencer's grid is compared by the project's own check
+  (`make eco-grid-frozen`, which was seen to fail on a moved strap); the
+  pending list holds this as a 'tool:' row.
 - The top's Liberty view has no arc on the AXI4-Lite pins, which are timed
   on the gated `axi_clk` (`doc/integration.rst`).
 
-The pending list (`signoff/pending`) holds no sign-off miss of the base
-revision; its one row is the read-sharing revision's open sign-off.
+The pending list (`signoff/pending`) holds no sign-off miss of either
+revision: its rows are the 'tool:' row above, the read-sharing
+sequencer's utilization in the project's floorplan check, and the open
+release.
 
 ## Using the repository
 
@@ -158,10 +219,13 @@ Other targets:
 | `make bump-sources` | the top's bump-pad sources from its floorplan, into its sign-off file |
 | `make flat-timing` | flat timing of the top across its partitions, both modes, SS and FF |
 | `make latency` | read latency against its limit, with the routed hops |
-| `make signoff` | every level to GDS, `signoff run --record` on each, the top's ECO stage only where its base misses, and the project's own scripts, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | both revisions: every level to GDS, `signoff run --record` on each (`SIGNOFF_ARGS=--release` for a release), the top's ECO stage only where its base misses, the read-sharing ECO, the project's own scripts on each revision and both revisions' hand-off views, with a summary in `build/signoff/summary.txt` |
 | `make eco-tree` | the read-sharing revision's tree in `build/eco`, from the patches in `eco/` |
 | `make eco-seq` | the read-sharing ECO stage on the base sequencer's routed database, into variant `share`: patched synthesis, difference, edit, repair rounds and the touched nets' route |
+| `make eco-seq-reroute`, `make eco-seq-finish` | the ECO stage's repair rounds on the routed result's own extraction, and the final report and GDS of the routed variant |
 | `make signoff-mme_seq_eco`, `make signoff-mme_top_eco` | the read-sharing revision's sequencer and top, built and signed off against the base revision's databases |
+| `make eco-scan`, `eco-xcheck`, `eco-targets`, `eco-flat-timing`, `eco-latency`, `eco-ir-sum` | the project's own scripts on the read-sharing revision |
+| `make eco-size`, `make eco-grid-frozen` | the change order's cells added and moved against 1% of the sequencer's, and its power grid against the base's (`eco-grid-frozen-fault` sees that check fail on a moved strap) |
 | `make handoff HANDOFF_REVISION=base` | one revision's hand-off views in `build/handoff/base` (or `share`): the top's GDS with its partitions, LEF, Liberty at three corners, routed netlists, SPEF and SDC of every level, the ECO scripts and patches for `share`, and a manifest that names the run given by `HANDOFF_RUN` |
 
 `build/` holds everything that is built. Keep it as a link to a folder

@@ -259,3 +259,19 @@ Run s2 is not a clean build. Its slow repair round is run s1's on four
 threads; its later rounds ran on eight. A clean ``make signoff`` now builds
 this revision from the base's routed sequencer in the same order, and has
 not yet been run.
+
+Rebuild check
+~~~~~~~~~~~~~
+
+``make signoff-mme_seq_eco FLOW_CORES=8`` ran in a fresh clone of commit
+5dc63ba whose build held only a copy of run r23's base sequencer and the
+run-time Liberty. It replayed the whole stage from the committed files: the
+same plan (255 gates, 123 pins moved, every one of 5,427 endpoints proved),
+the same 12 cells moved by the first slow round (+10.5 ps), the same
+markers in each pass of both routes (2,135, 157, 111, 0; then 247 and on to
+0), and the final stage's same 20 swaps (-19.5 ps to +5.7 ps). Its
+``6_1_fill.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def`` are
+byte for byte those of run s2, and its SPEF differs only in its date line.
+Its scan shift simulation passed, and its sign-off gave the same figures
+and ``SIGNOFF PASS mme_seq_eco: 29 passed``. The top of the revision was not
+rebuilt in this check.

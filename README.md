@@ -118,8 +118,11 @@ have more.
 Run s2 is not a clean rebuild: its ECO rounds ran on run r23's routed
 sequencer in r23's build, its first route in a scratch copy of that build
 with the committed scripts, and its later rounds, final stage and sign-off
-at commit 5e2a51b. `make signoff` now builds and signs off both
-revisions from a clean checkout, but has not yet been run so.
+at commit 5e2a51b. A rebuild of the ECO sequencer alone from commit 5dc63ba
+on a copy of r23's base (`make signoff-mme_seq_eco`) gave a database and
+netlist byte for byte equal to s2's (record *Read-sharing ECO of the
+sequencer*). `make signoff` now builds and signs off both revisions from a
+clean checkout, but has not yet been run so.
 
 ## What is closed and what is open
 

@@ -104,15 +104,19 @@ top-closure: flow-mme_top-gds
 # Sign-off of each level, recorded
 # A partition is built to GDS and its views are written before its
 # sign-off; the top reads both partitions' passing runs. SIGNOFF_ARGS adds
-# flags to every recorded run, such as --release for a release.
+# flags to every run, such as --release for a release. A release run
+# compares its figures with runs/signoff.csv and may not write it
+# ("SIGNOFF ERROR: CI and releases compare figures with the record"), so
+# --record is left out when SIGNOFF_ARGS holds --release.
+SIGNOFF_RECORD = $(if $(filter --release,$(SIGNOFF_ARGS)),,--record)
 .PHONY: signoff-mme_bank signoff-mme_seq signoff-mme_top
 signoff-mme_bank signoff-mme_seq: signoff-%:
 	$(MAKE) flow-$*-gds
 	$(MAKE) flow-$*-abstract
-	signoff run signoff/$*.toml --record $(SIGNOFF_ARGS)
+	signoff run signoff/$*.toml $(SIGNOFF_RECORD) $(SIGNOFF_ARGS)
 signoff-mme_top:
 	$(MAKE) top-closure
-	signoff run signoff/mme_top.toml -D variant=$$(cat $(TOP_VARIANT_FILE)) --record $(SIGNOFF_ARGS)
+	signoff run signoff/mme_top.toml -D variant=$$(cat $(TOP_VARIANT_FILE)) $(SIGNOFF_RECORD) $(SIGNOFF_ARGS)
 
 # Full sign-off: every level from a clean checkout to GDS, then the
 # project's own scripts (build/signoff/summary.txt)

@@ -149,7 +149,7 @@ eco-seq-scan:
 signoff-mme_seq_eco:
 	$(MAKE) eco-seq
 	$(MAKE) eco-seq-scan
-	signoff run signoff/mme_seq_eco.toml --record $(SIGNOFF_ARGS)
+	signoff run signoff/mme_seq_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_ARGS)
 
 # Views of the read-sharing sequencer
 # The base views' script writes them from the variant's routed database,
@@ -228,7 +228,7 @@ signoff-mme_top_eco:
 	$(MAKE) eco-seq-views
 	$(MAKE) eco-top
 	$(MAKE) eco-top-design
-	signoff run signoff/mme_top_eco.toml -D base_variant=$$(cat $(eco_top_results)/frozen_from) --record $(SIGNOFF_ARGS)
+	signoff run signoff/mme_top_eco.toml -D base_variant=$$(cat $(eco_top_results)/frozen_from) $(SIGNOFF_RECORD) $(SIGNOFF_ARGS)
 
 # The project's own scripts on the read-sharing revision
 # The same scripts as the base revision's, given the revision's databases,

@@ -10,8 +10,10 @@ ports and registers themselves are specified in *Interface of the
 design-memory engine*, which these notes do not repeat.
 
 The base revision is signed off by run r23, the clean ``make signoff`` of
-commit 1b920ee, whose top is its ECO variant ``eco``. Figures below name
-the run that gave them. Those of run r22 (commit 2d3c193) come from the
+commit 1b920ee, whose top is its ECO variant ``eco``, and again by the
+release run r24, which rebuilt both revisions from a clean checkout with
+the same netlists and routing (release 1.0). Figures below name the run
+that gave them. Those of run r22 (commit 2d3c193) come from the
 previous clean build, whose pins, floorplan and grid were the same.
 
 Instance
@@ -410,20 +412,17 @@ it, and its GDS differs from the other's only in the ``mme_seq`` cell.
 Known misses
 ------------
 
-The base revision has no known miss: run r23 gave SIGNOFF PASS at every
-level, and flat timing, read latency, scan shift and the IR sum passed in
-the same run. The read-sharing revision signed off at every level in run
-s2, on run r23's build; the release run of both revisions from a clean
-checkout has not been run.
+The base revision has no known miss: runs r23 and r24 (the release run)
+gave SIGNOFF PASS at every level, and flat timing, read latency, scan shift
+and the IR sum passed in the same runs. The read-sharing revision signed
+off at every level in runs s2 and r24, and its own scripts passed but for
+one target.
 
 ================================ ============================================ =========
 Miss                             Figure                                       Run
 ================================ ============================================ =========
-Read-sharing sequencer's         57.3% of the core, against 56% and the       s2
+Read-sharing sequencer's         57.3% of the core, against 56% and the       s2, r24
 utilization                      floorplan check's 55 to 57%: the change
                                  order adds 224 cells on the frozen outline
-Release run                      Not run: the hand-off views of both          none
-                                 revisions come from runs r23 and s2, not
-                                 from one clean build
 ================================ ============================================ =========
 

@@ -113,7 +113,7 @@ r23   1b920ee   mme_bank  signoff    +17.5     0         +10.3    0        0    
 r23   1b920ee   mme_seq   signoff    +7.5      0         +13.1    0        0     4,291      Closure in the base
                                                                                             flow
 r23   1b920ee   mme_top   ECO eco,   +0.3      0         +15.3    0        0     292        Closure in the base
-eco                       signoff                                                           flow
+                          signoff                                                           flow
 s1    r23's     mme_seq   ECO edit   +10.5     0         +13.1    n/a      n/a   n/a        Read-sharing ECO of
       mme_seq,            and                                                               the sequencer
       ffdbc7c             repair,
@@ -138,12 +138,30 @@ s2    s1's      mme_seq   ECO        +5.7      0         +11.6    0        0    
 s2    r23's     mme_top   ECO top    +0.3      0         +15.3    0        0     292        Read-sharing ECO of
       top,                share,                                                            the sequencer
       5e2a51b             signoff
+r24   f03e73b,  mme_bank  signoff    +17.5     0         +10.3    0        0     1,749      Release run of both
+      575cd9d             (release)                                                         revisions
+      (clean
+      make
+      signoff)
+r24             mme_seq   signoff    +7.5      0         +13.1    0        0     4,291      Release run of both
+                          (release)                                                         revisions
+r24             mme_top   ECO eco,   +0.3      0         +15.3    0        0     292        Release run of both
+                          signoff                                                           revisions
+                          (release)
+r24             mme_seq   ECO        +5.7      0         +11.6    0        0     4,321      Release run of both
+                          share,                                                            revisions
+                          signoff
+                          (release)
+r24             mme_top   ECO top    +0.3      0         +15.3    0        0     292        Release run of both
+                          share,                                                            revisions
+                          signoff
+                          (release)
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, t3, e1, s2's sign-off rows and t6's ECO row are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
-the router's markers (the DRC deck passed on runs r7, r9, r21, r22 and r23). Run t1's
+the router's markers (the DRC deck passed on runs r7, r9, r21, r22, r23 and r24). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and
 runs t4, t5 and t6's global-route rows the flow's own after global routing, and run s1's the ECO stage's own after its repair rounds (placement parasitics for new nets), slow corner for setup and
 both corners for hold. Run s2's stopped routes give the router's markers after the last pass that each ended (the third and the second). Run t6's ECO-row hold is flat timing's at FF, since sign-off stopped before its summary.
@@ -154,7 +172,7 @@ bank*, *First routed bank*, *First detailed route of the sequencer*, *First
 whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
 of the top's clock tree and global route*, *First routed top*, *Rebuild
 from the committed flow*, *Closure of the sequencer and the top* and
-*Closure in the base flow* and *Read-sharing ECO of the sequencer*. The
+*Closure in the base flow*, *Read-sharing ECO of the sequencer* and *Release run of both revisions*. The
 picture ``mme_top_route.png`` shows the routed top of run r23 (ECO variant
 eco). The other pictures in
 this folder show the placed levels of run p3: the top with its partitions as

@@ -12,44 +12,49 @@ macros and about 85,000 cells.
 
 ![Routed top, run r23, ECO variant eco](runs/mme_top_route.png)
 
-*The routed top of run r23 (ECO variant eco), drawn by
+*The routed top of run r23 (ECO variant eco), whose DEF the release run
+r24 rebuilt unchanged, drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_png.py`: banks west and
 east, the sequencer in the middle column from the south channel to the
 north edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **the base revision is signed off; the read-sharing revision is
-signed off at every level on the base revision's run; release 1.0 is not
-yet made.**
+Status: **release 1.0. Both revisions are signed off at every level by the
+release run r24, and their own scripts pass, but for the read-sharing
+sequencer's utilization (57.3% against the specification's 56%), which is
+not signed off and stays open.**
 
-- Base revision. One `make signoff` from a clean checkout (run r23, commit
-  1b920ee, eight threads a level, started 11:15 UTC on 2026-12-21) rebuilt
-  every level from RTL to GDS and gave **SIGNOFF PASS** at `mme_bank` (28
-  checks), `mme_seq` (28) and `mme_top` (29, its levels check included).
-  The top closed timing in its base flow and took one ECO stage that routed
-  31 of its 3,822 nets again (hold at FF, -0.1 ps, one path). Every one of
-  the project's own scripts passed. The run took 329 minutes.
-- Read-sharing revision (run s2, on run r23's build, sign-off at commit
-  5e2a51b). The change order's ECO stage on r23's routed sequencer gave
-  **SIGNOFF PASS** at `mme_seq_eco` (29 checks, frozen against the base
-  included) and **SIGNOFF PASS** at `mme_top_eco` (30 checks, levels and
-  frozen included); the bank's base sign-off serves both revisions. The
-  ECO added 224 cells and moved 13 base cells, 237 of the sequencer's
-  31,888 (0.74% against the change order's 1%). Its own scripts: scan
-  shift through every chain of the sequencer and of the top, the
-  four-state check, flat timing, read latency (7 of 10 cycles), the IR sum
-  (2.56% VDD, 2.40% VSS), the size count and the grid check pass; the
-  floorplan, scan and SLVT targets pass but for the utilization. The
-  sequencer's utilization, 57.3% against the floorplan check's 55 to 57%,
-  stands open in the pending list (see below). Hand-off views: `make
-  handoff` built the base revision's from run r23 (43 files) and this
-  revision's from run s2 (51 files); they are not committed.
-- Release 1.0: the release run (`make signoff SIGNOFF_ARGS=--release` from
-  a clean checkout, both revisions) has not been run, so nothing is tagged.
-
-The figures below come from runs r23 and s2 alone, recorded in
-`runs/signoff.csv`.
+- Release run r24: one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`
+  from a fresh clone of commit f03e73b with an empty build folder (started
+  22:47 UTC on 2026-12-21, eight threads a level). The partitions' first
+  sign-off calls stopped on `SIGNOFF ERROR: CI and releases compare figures
+  with the record` (the make files passed `--record` with `--release`);
+  commit 575cd9d, which changes only those sign-off lines, was pulled into
+  the checkout while the sequencer routed, every later step ran from it,
+  and the partitions' sign-off ran again on the built databases with
+  `signoff run signoff/LEVEL.toml --release` (record *Release run of both
+  revisions*). The flow's inputs are the same in both commits.
+- Base revision: **SIGNOFF PASS** (`--release`) at `mme_bank` (29
+  checks), `mme_seq` (29) and `mme_top` (30, its levels check included);
+  the top closed in its base flow and took one ECO stage that routed 31 of
+  its 3,822 nets again. Every one of the project's own scripts passed.
+- Read-sharing revision: **SIGNOFF PASS** (`--release`) at
+  `mme_seq_eco` (30 checks, frozen against the base included) and
+  `mme_top_eco` (31 checks, levels and frozen included); the bank's base sign-off serves both
+  revisions. The ECO added 224 cells and moved 13 base cells, 237 of the
+  sequencer's 31,888 (0.74% against the change order's 1%). Its own
+  scripts pass but for the floorplan targets' utilization.
+- The release run repeats runs r23 (base) and s2 (read-sharing) exactly:
+  the routed netlists and DEF of every level are byte for byte theirs
+  (the DEF's date line aside), and each level's record check found its
+  figures within bounds of `runs/signoff.csv`, which holds r23's and s2's.
+  The figures below are therefore those of runs r23, s2 and r24 alike.
+- Hand-off views: the release run's `make handoff` wrote 44 files for the
+  base revision and 52 for the read-sharing revision (manifests included);
+  they are not committed.
+- The read-sharing sequencer's utilization, 57.3% against the floorplan
+  check's 55 to 57%, stands open in the pending list (see below).
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
@@ -60,7 +65,7 @@ made, and the read-sharing revision's RTL is a patch (`eco/rtl.patch`):
 | a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
 | 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
 
-Base revision (run r23):
+Base revision (runs r23 and r24):
 
 | Target | Limit | Bank | Sequencer | Top (ECO variant eco) |
 |---|---|---|---|---|
@@ -85,7 +90,7 @@ Base revision (run r23):
 | Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-Read-sharing revision (run s2, on run r23's build; the bank is the base's):
+Read-sharing revision (runs s2 and r24; the bank is the base's):
 
 | Target | Limit | Sequencer (`mme_seq_eco`) | Top (`mme_top_eco`) |
 |---|---|---|---|
@@ -106,23 +111,14 @@ Read-sharing revision (run s2, on run r23's build; the bank is the base's):
 | Frozen against the base | ports, pins, outline, grid and macro placement; the top entire | pass (ports, pins, pin order, outline, clock tree, placement with 13 moved cells under except); the grid by `make eco-grid-frozen`, pass | pass (ports, netlist, placement, clock tree, pins, pin order, base layers, outline, M1 to M9) |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-Figures come from `signoff run --record` on each level in runs r23 and s2
+Figures come from `signoff run` on each level in runs r23, s2 and r24
 (extracted parasitics, both modes, SS, TT and FF) and from the project's
-own scripts in the same runs; the records *Closure in the base flow* and
-*Read-sharing ECO of the sequencer* in `runs/` give the commands and the
-summaries. The SRAM views are typical only, so paths through an SRAM and
-its power are estimates. The DRC deck runs on a sample of windows. The
-top's setup margin at SS is the latch's borrow, so the flops' own paths
-have more.
-
-Run s2 is not a clean rebuild: its ECO rounds ran on run r23's routed
-sequencer in r23's build, its first route in a scratch copy of that build
-with the committed scripts, and its later rounds, final stage and sign-off
-at commit 5e2a51b. A rebuild of the ECO sequencer alone from commit 5dc63ba
-on a copy of r23's base (`make signoff-mme_seq_eco`) gave a database and
-netlist byte for byte equal to s2's (record *Read-sharing ECO of the
-sequencer*). `make signoff` now builds and signs off both revisions from a
-clean checkout, but has not yet been run so.
+own scripts in the same runs; the records *Closure in the base flow*,
+*Read-sharing ECO of the sequencer* and *Release run of both revisions* in
+`runs/` give the commands and the summaries. The SRAM views are typical
+only, so paths through an SRAM and its power are estimates. The DRC deck
+runs on a sample of windows. The top's setup margin at SS is the latch's
+borrow, so the flops' own paths have more.
 
 ## What is closed and what is open
 
@@ -153,8 +149,9 @@ Closed:
 - The partitions' reset input has a minimum budget of 100 ps, so neither
   partition pads it, and the sequencer holds its unregistered `rd_ready` and
   scan inputs 20 ps beyond its budget for timing across the hierarchy.
-- Run r23: **SIGNOFF PASS** at every level of the base revision from one
-  clean `make signoff`, with every own script passing.
+- Runs r23 and r24: **SIGNOFF PASS** at every level of the base revision
+  from a clean `make signoff`, with every own script passing; r24 with
+  `--release`.
 - The read-sharing change order: specification, review, RTL, model and
   bench patches (`eco/`, `make eco-tree`); the bench passes 15 of 15 runs
   on the patched RTL. Its ECO stage (`make eco-seq`) finds the nets to
@@ -163,14 +160,14 @@ Closed:
   Vt and size alone on placement estimates and again on the routed
   result's own extraction, and routes only the touched nets (596, then
   66), with the clock root nets' non-default rules lifted for the route.
-  Run s2: **SIGNOFF PASS** at `mme_seq_eco`, **SIGNOFF PASS** (30 checks, levels and frozen included) at
-  `mme_top_eco`, and the revision's own scripts pass, with the sequencer's utilization open. The patched
+  Runs s2 and r24: **SIGNOFF PASS** at `mme_seq_eco` and at
+  `mme_top_eco` (levels and frozen included), r24 with `--release` from a
+  clean `make signoff`, and the revision's own scripts pass, with the
+  sequencer's utilization open. The patched
   RTL adds no register, so no flop joins a clock leaf or a scan chain.
 
 Open:
 
-- Release 1.0: the release run of both revisions from a clean checkout
-  (`make signoff SIGNOFF_ARGS=--release`) and the tag.
 - The read-sharing sequencer's utilization, 57.3% against the floorplan
   check's 55 to 57% (the specification's 56%), listed in the pending list
   as `check_floorplan/mme_seq_eco/utilization`: the change order adds 224
@@ -183,9 +180,8 @@ Open:
   on the gated `axi_clk` (`doc/integration.rst`).
 
 The pending list (`signoff/pending`) holds no sign-off miss of either
-revision: its rows are the 'tool:' row above, the read-sharing
-sequencer's utilization in the project's floorplan check, and the open
-release.
+revision: its rows are the 'tool:' row above and the read-sharing
+sequencer's utilization in the project's floorplan check.
 
 ## Using the repository
 
@@ -222,7 +218,7 @@ Other targets:
 | `make bump-sources` | the top's bump-pad sources from its floorplan, into its sign-off file |
 | `make flat-timing` | flat timing of the top across its partitions, both modes, SS and FF |
 | `make latency` | read latency against its limit, with the routed hops |
-| `make signoff` | both revisions: every level to GDS, `signoff run --record` on each (`SIGNOFF_ARGS=--release` for a release), the top's ECO stage only where its base misses, the read-sharing ECO, the project's own scripts on each revision and both revisions' hand-off views, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | both revisions: every level to GDS, `signoff run --record` on each (with `SIGNOFF_ARGS=--release`, `--release` in place of `--record`), the top's ECO stage only where its base misses, the read-sharing ECO, the project's own scripts on each revision and both revisions' hand-off views, with a summary in `build/signoff/summary.txt` |
 | `make eco-tree` | the read-sharing revision's tree in `build/eco`, from the patches in `eco/` |
 | `make eco-seq` | the read-sharing ECO stage on the base sequencer's routed database, into variant `share`: patched synthesis, difference, edit, repair rounds and the touched nets' route |
 | `make eco-seq-reroute`, `make eco-seq-finish` | the ECO stage's repair rounds on the routed result's own extraction, and the final report and GDS of the routed variant |

@@ -122,13 +122,36 @@ eco-seq-route:
 ECO_SEQ_ROUTED_HOLD_MARGIN ?= 3
 eco_seq_routed_spef = ECO_SPEF=$(eco_seq_results)/6_eco_routed.spef
 
+# Area recovery for the sequencer's utilization, off unless asked for
+# The change order adds about 29 um2 of cells on the base's frozen outline,
+# which took the sequencer from 57.0% to 57.3% of its core against the
+# specification's 56% (the floorplan check allows 55 to 57%). With
+# ECO_SEQ_AREA_UTILIZATION given, the repair round on the routed extraction
+# sizes cells down where each keeps ECO_SEQ_AREA_SLACK ps of setup slack at
+# SS and no pin passes ECO_SEQ_AREA_MAX_SLEW ps, until the utilization
+# reaches the figure (flow/scripts/eco_area.tcl). Sized cells keep their
+# places, and their nets are routed again with the round's other touched
+# nets. The route then ends after ECO_SEQ_ROUTE_PASSES passes, and up to
+# ECO_SEQ_MARKER_ROUNDS rounds route again the nets that markers name.
+# This is not yet signed off (record *Utilization of the read-sharing
+# sequencer*), so make signoff builds the revision without it.
+ECO_SEQ_AREA_UTILIZATION ?=
+ECO_SEQ_AREA_SLACK ?= 25
+ECO_SEQ_AREA_MAX_SLEW ?= 300
+ECO_SEQ_ROUTE_PASSES ?= 8
+ECO_SEQ_MARKER_ROUNDS ?= 2
+eco_seq_area = $(if $(ECO_SEQ_AREA_UTILIZATION),ECO_AREA_UTILIZATION=$(ECO_SEQ_AREA_UTILIZATION) \
+  ECO_AREA_SLACK=$(ECO_SEQ_AREA_SLACK) ECO_AREA_MAX_SLEW=$(ECO_SEQ_AREA_MAX_SLEW))
+eco_seq_area_route = $(if $(ECO_SEQ_AREA_UTILIZATION),DETAILED_ROUTE_END_ITERATION=$(ECO_SEQ_ROUTE_PASSES) \
+  ECO_MARKER_ROUNDS=$(ECO_SEQ_MARKER_ROUNDS))
+
 .PHONY: eco-seq-reroute
 eco-seq-reroute:
 	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) CORNERS=slow ECO_SOURCE=6_eco_routed ECO_RESULT=6_eco_slow2 \
-	  ECO_SKIP_ROUTE=1 SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow2 run
+	  $(eco_seq_area) ECO_SKIP_ROUTE=1 SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow2 run
 	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) ECO_HOLD_MARGIN=$(ECO_SEQ_ROUTED_HOLD_MARGIN) CORNERS=fast \
 	  ECO_SOURCE=6_eco_slow2 ECO_RESULT=6_1_fill ECO_LIFT_NDR=1 ECO_FREE_NETS="$(ECO_SEQ_FREE_NETS)" \
-	  RUN_LOG_NAME_STEM=6_eco_fast2 run
+	  $(eco_seq_area_route) RUN_LOG_NAME_STEM=6_eco_fast2 run
 
 # The flow's final report and GDS on the routed variant
 .PHONY: eco-seq-finish

@@ -156,6 +156,30 @@ r24             mme_top   ECO top    +0.3      0         +15.3    0        0    
                           share,                                                            revisions
                           signoff
                           (release)
+u1    s2's      mme_seq   ECO area   +10.7     0         n/a      n/a      n/a   n/a        Utilization of the
+      slow2               recovery,                                                         read-sharing
+      source,             25 ps                                                             sequencer
+      scratch             (placed)
+u1    s2's      mme_seq   ECO        n/a       n/a       n/a      0        304   n/a        Utilization of the
+      slow2               route                                                             read-sharing
+      source,             (1,333                                                            sequencer
+      scratch             nets),
+                          stopped
+                          at 64
+                          passes
+u1              mme_seq   marker     n/a       n/a       +13.5    0        0     n/a        Utilization of the
+                          round                                                             read-sharing
+                          (178                                                              sequencer
+                          nets),
+                          sign-off
+                          failed
+                          slew and
+                          frozen
+u2    s2's      mme_seq   ECO area   +10.7     0         n/a      n/a      n/a   n/a        Utilization of the
+      slow2               recovery                                                          read-sharing
+      source,             with                                                              sequencer
+      scratch             fixes
+                          (placed)
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
@@ -172,7 +196,7 @@ bank*, *First routed bank*, *First detailed route of the sequencer*, *First
 whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
 of the top's clock tree and global route*, *First routed top*, *Rebuild
 from the committed flow*, *Closure of the sequencer and the top* and
-*Closure in the base flow*, *Read-sharing ECO of the sequencer* and *Release run of both revisions*. The
+*Closure in the base flow*, *Read-sharing ECO of the sequencer*, *Release run of both revisions* and *Utilization of the read-sharing sequencer*. The
 picture ``mme_top_route.png`` shows the routed top of run r23 (ECO variant
 eco). The other pictures in
 this folder show the placed levels of run p3: the top with its partitions as

@@ -283,6 +283,28 @@ if { $round_corner == "fast" } {
   }
 }
 
+# Recover area by setup slack where the round asks for it
+# ECO_AREA_UTILIZATION gives the level's utilization to come back to,
+# ECO_AREA_SLACK the setup slack in ps that each sized cell's paths keep,
+# and ECO_AREA_MAX_SLEW the slew in ps that no pin may pass after a sizing
+# (flow/scripts/eco_area.tcl). Only a slow round sizes for area.
+if { $round_corner == "slow" && [eco_setting ECO_AREA_UTILIZATION ""] != "" } {
+  source $::env(FLOW_SCRIPTS)/eco_area.tcl
+  set area_sized [eco_recover_area $::env(ECO_AREA_UTILIZATION) [eco_setting ECO_AREA_SLACK 60] \
+    [eco_setting ECO_AREA_MAX_SLEW 300] $::env(REPORTS_DIR)/${result_stage}_area.txt]
+  report_round "$round_corner after area recovery"
+  # A sized cell is narrower and fits where it stands, so legalization
+  # holds it in place with the unchanged cells; left free, one moved a
+  # site in run u1 and broke the frozen placement.
+  # Cells that this round's repair added are legalized as new cells.
+  foreach name $area_sized {
+    set inst [$block findInst $name]
+    if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] == [$inst getLocation] } {
+      dict set cells_before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+}
+
 # Keep ports clear of the blocks' sides where the level asks for it
 # Their nets count as touched, so the last round's route wires them anew.
 if { [eco_setting ECO_PORT_CLEARANCE ""] != "" } {
@@ -509,6 +531,46 @@ if { [dict size $rerouted] > 0 } {
   set markers [drt::detailed_route_num_drvs]
 }
 
+# Route again the nets of the markers that the route left
+# The router keeps the wires of every net that the round did not touch, so a
+# marker between a kept wire and a new one can stay through every pass:
+# with 1,333 nets routed again after the read-sharing sequencer's area
+# recovery, 304 markers stayed for 60 passes. ECO_MARKER_ROUNDS rounds free
+# every signal net that a marker names, outside the clock tree, and route
+# again; a round of that kind by hand took those 304 markers to none.
+proc marker_nets { report } {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach { token name } [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in { POWER GROUND CLOCK } || [$net getWire] == "NULL" } {
+      continue
+    }
+    dict set nets $name $net
+  }
+  return $nets
+}
+if { [dict size $rerouted] > 0 } {
+  set marker_rounds [eco_setting ECO_MARKER_ROUNDS 0]
+  for { set marker_round 1 } { $marker_round <= $marker_rounds && $markers > 0 } { incr marker_round } {
+    set nets [marker_nets $::env(REPORTS_DIR)/${result_stage}_drc.rpt]
+    if { [dict size $nets] == 0 } {
+      puts "ECO: $markers markers name no signal net outside the clock tree"
+      break
+    }
+    dict for { name net } $nets {
+      odb::dbWire_destroy [$net getWire]
+      dict set ::freed_nets $name 1
+    }
+    puts "ECO: marker round $marker_round frees [dict size $nets] nets of $markers markers"
+    route_freeing_pins $route_args
+    set markers [drt::detailed_route_num_drvs]
+  }
+}
+
 # Repair antennas on the new wires
 if { [dict size $rerouted] > 0 && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set antenna_rounds 0
@@ -530,7 +592,7 @@ set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
 foreach name [dict keys $::freed_nets] {
   dict set rerouted $name 1
 }
-puts [format "ECO: %d nets freed for pin access (DRT-1231), detailed route %.1f minutes" \
+puts [format "ECO: %d nets freed for pin access (DRT-1231) or in markers, detailed route %.1f minutes" \
   [dict size $::freed_nets] $route_minutes]
 puts "ECO: nets_rerouted [dict size $rerouted] of $signal_nets"
 set stream [open $::env(RESULTS_DIR)/${result_stage}_rerouted_nets.txt w]

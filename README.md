@@ -171,7 +171,13 @@ Open:
 - The read-sharing sequencer's utilization, 57.3% against the floorplan
   check's 55 to 57% (the specification's 56%), listed in the pending list
   as `check_floorplan/mme_seq_eco/utilization`: the change order adds 224
-  cells on the base's frozen outline.
+  cells on the base's frozen outline. After release 1.0, area recovery by
+  setup slack was added to the ECO stage, off unless
+  `ECO_SEQ_AREA_UTILIZATION` is given (`flow/scripts/eco_area.tcl`): in
+  scratch run u1 it reached 56.96% and routed clean after a marker round,
+  but failed sign-off's slew limit on 44 pins and its frozen placement on
+  one cell; run u2 carries the fixes for both and had not finished routing
+  (record *Utilization of the read-sharing sequencer*).
 - Sign-off's frozen check has no key for the power grid alone, so the
   read-sharing sequencer's grid is compared by the project's own check
   (`make eco-grid-frozen`, which was seen to fail on a moved strap); the

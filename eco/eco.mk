@@ -140,17 +140,22 @@ ECO_SEQ_AREA_SLACK ?= 25
 ECO_SEQ_AREA_MAX_SLEW ?= 300
 ECO_SEQ_ROUTE_PASSES ?= 8
 ECO_SEQ_MARKER_ROUNDS ?= 2
+# The route after area recovery stopped on a pin without an access point
+# (DRT-1231, u_rdq/word_q[7][45] pin SI) in runs u1 and u2, each time on the
+# base net below, and started again with it freed; it is freed up front.
+ECO_SEQ_AREA_FREE_NETS ?= u_rdq/_02759_
 eco_seq_area = $(if $(ECO_SEQ_AREA_UTILIZATION),ECO_AREA_UTILIZATION=$(ECO_SEQ_AREA_UTILIZATION) \
   ECO_AREA_SLACK=$(ECO_SEQ_AREA_SLACK) ECO_AREA_MAX_SLEW=$(ECO_SEQ_AREA_MAX_SLEW))
 eco_seq_area_route = $(if $(ECO_SEQ_AREA_UTILIZATION),DETAILED_ROUTE_END_ITERATION=$(ECO_SEQ_ROUTE_PASSES) \
   ECO_MARKER_ROUNDS=$(ECO_SEQ_MARKER_ROUNDS))
+eco_seq_reroute_free = $(ECO_SEQ_FREE_NETS) $(if $(ECO_SEQ_AREA_UTILIZATION),$(ECO_SEQ_AREA_FREE_NETS))
 
 .PHONY: eco-seq-reroute
 eco-seq-reroute:
 	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) CORNERS=slow ECO_SOURCE=6_eco_routed ECO_RESULT=6_eco_slow2 \
 	  $(eco_seq_area) ECO_SKIP_ROUTE=1 SETUP_MOVE_SEQUENCE=$(ECO_SEQ_SETUP_MOVES) RUN_LOG_NAME_STEM=6_eco_slow2 run
 	$(MAKE) $(eco_seq_round) $(eco_seq_routed_spef) ECO_HOLD_MARGIN=$(ECO_SEQ_ROUTED_HOLD_MARGIN) CORNERS=fast \
-	  ECO_SOURCE=6_eco_slow2 ECO_RESULT=6_1_fill ECO_LIFT_NDR=1 ECO_FREE_NETS="$(ECO_SEQ_FREE_NETS)" \
+	  ECO_SOURCE=6_eco_slow2 ECO_RESULT=6_1_fill ECO_LIFT_NDR=1 ECO_FREE_NETS="$(strip $(eco_seq_reroute_free))" \
 	  $(eco_seq_area_route) RUN_LOG_NAME_STEM=6_eco_fast2 run
 
 # The flow's final report and GDS on the routed variant

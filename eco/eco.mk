@@ -149,6 +149,16 @@ eco_seq_area = $(if $(ECO_SEQ_AREA_UTILIZATION),ECO_AREA_UTILIZATION=$(ECO_SEQ_A
 eco_seq_area_route = $(if $(ECO_SEQ_AREA_UTILIZATION),DETAILED_ROUTE_END_ITERATION=$(ECO_SEQ_ROUTE_PASSES) \
   ECO_MARKER_ROUNDS=$(ECO_SEQ_MARKER_ROUNDS))
 eco_seq_reroute_free = $(ECO_SEQ_FREE_NETS) $(if $(ECO_SEQ_AREA_UTILIZATION),$(ECO_SEQ_AREA_FREE_NETS))
+# The sized cells' nets are routed again among wires that stay, and some
+# came out longer: in run u3 the slew on the pins behind 14 sized drivers
+# rose by up to 74 ps from the trials' figures, to 338 ps at SS against
+# sign-off's 320. The final stage then gives the driver of each signal pin
+# over ECO_SEQ_DATA_SLEW_BAR ps at SS its SLVT twin, which keeps the outline,
+# pins and wires (flow/scripts/eco_final_vt.tcl, which runs the base's final
+# swaps first).
+ECO_SEQ_DATA_SLEW_BAR ?= 300
+eco_seq_area_finish = $(if $(ECO_SEQ_AREA_UTILIZATION),DATA_SLEW_BAR=$(ECO_SEQ_DATA_SLEW_BAR) \
+  PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/scripts/eco_final_vt.tcl)
 
 .PHONY: eco-seq-reroute
 eco-seq-reroute:
@@ -162,7 +172,7 @@ eco-seq-reroute:
 .PHONY: eco-seq-finish
 eco-seq-finish:
 	@test -f $(eco_seq_results)/6_1_fill.odb || { echo "eco-seq: no routed variant, run make eco-seq-route first"; exit 1; }
-	$(MAKE) $(eco_seq_args) do-6_report
+	$(MAKE) $(eco_seq_args) $(eco_seq_area_finish) do-6_report
 	cp $(eco_seq_results)/6_1_fill.sdc $(eco_seq_results)/6_final.sdc
 	$(MAKE) $(eco_seq_args) do-gds
 

@@ -723,6 +723,13 @@ moves one M5 strap of VDD by a track in a copy of the revision's database
 seen to fail so on the ECO's placed database before routing (``VDD 16045
 shapes in the base, 16045 checked, 1 lost and 1 added``).
 
+With area recovery, the read-sharing stage's final step swaps the drivers
+of signal pins over a slew bar for their SLVT twins and then checks hold in
+a fast-corner session (``flow/scripts/data_slew_query.tcl``), which stops
+the stage on a hold miss. ``make eco-data-slew-fault`` runs that session on
+the routed revision with 200 ps of hold uncertainty added and must see it
+stop with the check's message.
+
 Run s2 ran the read-sharing revision's checks on run r23's build:
 sign-off's gate-level simulation passed 12 of 12 runs on the patched
 sequencer's routed netlist and 24 of 24 on the read-sharing top, and its

@@ -326,6 +326,21 @@ eco-grid-frozen-fault:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/grid_frozen.tcl
 	@echo "eco-grid-frozen-fault: the grid check failed on the moved strap, as it must"
 
+# The data slew query's hold check fails on a hold miss: its fast session
+# reads the routed read-sharing sequencer with 200 ps of hold uncertainty
+# added to the constraints, and must stop with the check's own message
+.PHONY: eco-data-slew-fault
+eco-data-slew-fault:
+	mkdir -p build/faults
+	cp $(eco_seq_results)/6_final.odb build/faults/data_slew_hold.txt.odb
+	{ cat $(eco_seq_results)/6_final.sdc; echo 'set_clock_uncertainty -hold 0.2 [all_clocks]'; } > build/faults/data_slew_hold.sdc
+	! DATA_SLEW_SESSION=fast DATA_SLEW_BAR=$(ECO_SEQ_DATA_SLEW_BAR) DATA_SLEW_ODB=none \
+	  DATA_SLEW_SDC=$(CURDIR)/build/faults/data_slew_hold.sdc DATA_SLEW_LIST=$(CURDIR)/build/faults/data_slew_hold.txt \
+	  $(MAKE) $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/data_slew_query.tcl \
+	  RUN_LOG_NAME_STEM=data_slew_hold_fault run > build/faults/data_slew_hold.log 2>&1
+	grep -q 'Data slew: the swaps leave hold at' build/faults/data_slew_hold.log
+	@echo "eco-data-slew-fault: the hold check failed on the added uncertainty, as it must"
+
 # The change order's size: cells added and moved by sign-off's frozen check,
 # against the base sequencer's cells
 .PHONY: eco-size

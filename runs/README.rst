@@ -180,10 +180,22 @@ u2    s2's      mme_seq   ECO area   +10.7     0         n/a      n/a      n/a  
       source,             with                                                              sequencer
       scratch             fixes
                           (placed)
+u3    56671d6,  mme_seq   ECO area   +10.7     0         n/a      n/a      n/a   n/a        Utilization of the
+      copy of             recovery                                                          read-sharing
+      r23                 (placed)                                                          sequencer
+u3              mme_seq   ECO        +5.9      0         +9.8     0        0     n/a        Utilization of the
+                          route,                                                            read-sharing
+                          signoff                                                           sequencer
+                          (slew
+                          failed)
+u4    fcbca86   mme_seq   final      +6.2      0         +13.2    0        0     n/a        Utilization of the
+      on u3's             stage                                                             read-sharing
+      route               again,                                                            sequencer
+                          signoff
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
-Slack in ps. Hold is not meaningful before the tree. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows and t6's ECO row are sign-off's own
+Slack in ps. Hold is not meaningful before the tree. Run u3's second row gives its final stage's own setup at SS and hold at FF, not sign-off's. The figures of runs r5,
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4 and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
 the router's markers (the DRC deck passed on runs r7, r9, r21, r22, r23 and r24). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and

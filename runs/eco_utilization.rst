@@ -102,19 +102,88 @@ moved by legalization, as in run s2.
 Run u2's route (four threads, eight passes, two marker rounds) stopped on
 the same pin without access as run u1's first route
 (``u_rdq/word_q[7][45]`` pin SI, net ``u_rdq/_02759_``) and started again
-with that net freed. It had not ended when this record was written, so
-run u2 has no routed result or sign-off here. Naming that net in
-``ECO_SEQ_FREE_NETS`` for a route after area recovery would save the
-restart; it has not been tried.
+with that net freed. Run u2 has no routed result or sign-off: it did not finish, and run u3
+took its place at eight threads.
+
+Run u3: area recovery at eight threads
+--------------------------------------
+
+``make signoff-mme_seq_eco FLOW_CORES=8 ECO_SEQ_AREA_UTILIZATION=56.85``
+from commit 56671d6, which frees that net (``u_rdq/_02759_``) up front in
+the route after area recovery, on a copy of run r23's build (05:40 to
+06:59 UTC on 2026-12-22). Up to the slow round on the routed extraction
+the stage repeats run s2. The area round then took 919 candidates and
+sized 796 of them (123 were undone by their trial), 32.29 um2, from 57.28%
+to 56.97%, with setup at +10.7 ps at SS. The fast round routed 1,323 nets
+with both nets freed up front and without a restart; the route went
+11,354, 480, 251, 4 and 0 markers in 20.3 minutes. The final stage's setup
+swaps took 21 cells to SLVT (-26.6 ps to +5.9 ps), and hold stood at
++9.8 ps at FF.
+
+Sign-off failed one check, electrical: 39 signal pins over the 0.32 ns slew
+limit in both modes at SS, the worst ``u_rdq/_19766_/A1`` at 0.3378 ns
+(0.294 ns at TT, 0.284 ns at FF). Every other check passed, frozen included.
+The read-sharing top signed off on u3's sequencer views passed 29 checks
+and failed only its levels check, on the sequencer's failing report (setup
++0.3 ps, hold +15.3 ps).
+
+Cause: area recovery had sized buffers down, such as ``u_rdq/place5323``
+(BUFx3 to BUFx2), ``u_rdq/place4624`` (BUFx5 to BUFx2) and
+``u_rdq/wire6260`` (BUFx16f to BUFx2). The trials judged slew on the
+extraction of the routes before the round (266 ps on the worst of these
+pins), and routing the sized cells' nets again made some of them longer
+(``net5322`` from 14.8 fF to 18.5 fF), which raised slew by up to 74 ps.
+Holding the trials to a lower bar would have given the area back: at
+245 ps, 8.7 um2 fewer and about 57.05%.
+
+Fix (commit fcbca86): after area recovery, the final stage runs a query of
+its own after the base's final swaps (``flow/scripts/eco_final_vt.tcl``,
+``flow/scripts/data_slew_query.tcl``). In a slow-corner session on the
+routed extraction, the driver of every signal pin off the clock tree over
+``ECO_SEQ_DATA_SLEW_BAR`` (300 ps) takes its SLVT twin, which keeps the
+outline, pins and wires, for up to three passes; registers, latches, clock
+gates and the tree's drivers keep their cells. A fast-corner session then
+stops the stage if hold fails. ``make eco-data-slew-fault`` adds 200 ps of
+hold uncertainty to the constraints and must see that session stop.
+
+Run u4: the final stage again on run u3's route
+-----------------------------------------------
+
+``make eco-seq-finish`` from commit fcbca86 on run u3's routed database,
+then ``make eco-seq-scan``, the sequencer's part of ``make eco-targets``
+and ``signoff run signoff/mme_seq_eco.toml --record``:
+
+- Data slew: 214 signal pins over 300 ps, 13 drivers swapped to SLVT, 45
+  pins stay over 300 ps, the worst at 315.5 ps; hold at FF +9.8 ps as
+  before.
+- Scan shift simulation passed; utilization 57.0% (cells 4,342 um2 and
+  SRAMs 1,580 um2 over 10,394 um2), inside the floorplan check's band.
+- **SIGNOFF PASS** at ``mme_seq_eco``, 29 checks: setup +6.2 ps, hold
+  +13.2 ps, cell area 4,288.3 um2, power 24.304 mW.
+
+The read-sharing top's sign-off on u4's sequencer and the revision's own
+scripts were running when the machine of that build stopped; the build
+folder, its databases and its record row were lost with it, so run u4
+has no top result. The worst signal slew leaves 4.5 ps to the limit.
+
+Run u5: clean build with area recovery
+--------------------------------------
+
+``make signoff FLOW_CORES=8 ECO_SEQ_AREA_UTILIZATION=56.85`` from a fresh
+clone of commit fcbca86 with an empty build folder, started 11:32 UTC on
+2026-12-22, to rebuild runs u3 and u4 from committed files. The partitions
+were built and signed off in 170 minutes. The rest of the run had not ended
+when this record was written.
 
 State
 -----
 
 The stage is in the make files but off: ``make eco-seq
 ECO_SEQ_AREA_UTILIZATION=56.85`` runs it, and ``make signoff`` builds the
-read-sharing revision without it, as in release 1.0. The utilization stays
-open in the pending list until a run with area recovery signs off at
-``mme_seq_eco`` and ``mme_top_eco``, frozen check included, from a clean
-``make signoff`` at eight threads. Sizing about 800 base cells is a larger
-change to the base sequencer than the change order's own 237 cells,
-though it counts against neither ``cells_added`` nor ``cells_moved``.
+read-sharing revision without it, as in release 1.0. With area recovery,
+the sequencer has signed off at ``mme_seq_eco`` with 57.0% (run u4), but
+the read-sharing top has not been signed off on that sequencer, so the
+utilization stays open in the pending list. Sizing about 800 base cells is
+a larger change to the base sequencer than the change order's own 237
+cells, though it counts against neither ``cells_added`` nor
+``cells_moved``.

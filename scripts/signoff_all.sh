@@ -65,6 +65,7 @@ step "read-sharing: IR drop summed over the levels" make eco-ir-sum
 step "read-sharing: cells added and moved within 1% of the sequencer's" make eco-size
 step "read-sharing: sequencer's power grid against the base's" make eco-grid-frozen
 step "read-sharing: the grid check fails on a moved strap" make eco-grid-frozen-fault
+step "read-sharing: the data slew query's hold check fails on a hold miss" make eco-data-slew-fault
 
 # Hand-off views of both revisions, named by this run's commit
 run_name="make signoff of commit $(git rev-parse --short HEAD)"

@@ -176,8 +176,16 @@ Open:
   `ECO_SEQ_AREA_UTILIZATION` is given (`flow/scripts/eco_area.tcl`): in
   scratch run u1 it reached 56.96% and routed clean after a marker round,
   but failed sign-off's slew limit on 44 pins and its frozen placement on
-  one cell; run u2 carries the fixes for both and had not finished routing
-  (record *Utilization of the read-sharing sequencer*).
+  one cell. With fixes for both, scratch run u3 (commit 56671d6) reached
+  56.97% and routed clean, but failed the slew limit on 39 pins behind
+  sized buffers; with the final stage's signal-slew swaps (commit fcbca86)
+  run u4 signed off `mme_seq_eco` (**SIGNOFF PASS**, 29 checks, 57.0%,
+  setup +6.2 ps, hold +13.2 ps, worst signal slew 315.5 ps against 320).
+  The read-sharing top has not been signed off on that sequencer (u4's
+  build was lost before its top sign-off ended), so the stage stays off by
+  default and the utilization stays open; clean run u5 of commit fcbca86
+  with area recovery had not ended when this was written (record
+  *Utilization of the read-sharing sequencer*).
 - Sign-off's frozen check has no key for the power grid alone, so the
   read-sharing sequencer's grid is compared by the project's own check
   (`make eco-grid-frozen`, which was seen to fail on a moved strap); the

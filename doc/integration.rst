@@ -414,15 +414,12 @@ Known misses
 
 The base revision has no known miss: runs r23 and r24 (the release run)
 gave SIGNOFF PASS at every level, and flat timing, read latency, scan shift
-and the IR sum passed in the same runs. The read-sharing revision signed
-off at every level in runs s2 and r24, and its own scripts passed but for
-one target.
-
-================================ ============================================ =========
-Miss                             Figure                                       Run
-================================ ============================================ =========
-Read-sharing sequencer's         57.3% of the core, against 56% and the       s2, r24
-utilization                      floorplan check's 55 to 57%: the change
-                                 order adds 224 cells on the frozen outline
-================================ ============================================ =========
+and the IR sum passed in the same runs. The read-sharing revision of
+release 1.0 (runs s2 and r24) signed off at every level, its own scripts
+passing but for one target: its sequencer's utilization, 57.3% of the core
+against 56% and the floorplan check's 55 to 57%. Its revision with area
+recovery in the ECO stage, now the make files' default, signed off at every
+level in clean run u5 with 57.0%, and its own scripts passed; it has not
+been released, so a hand-off of it names run u5 or a later run in its
+manifest.
 

@@ -728,7 +728,9 @@ of signal pins over a slew bar for their SLVT twins and then checks hold in
 a fast-corner session (``flow/scripts/data_slew_query.tcl``), which stops
 the stage on a hold miss. ``make eco-data-slew-fault`` runs that session on
 the routed revision with 200 ps of hold uncertainty added and must see it
-stop with the check's message.
+stop with the check's message. It was seen to stop so on run u5's routed
+sequencer (``hold at -182.2 ps``); its first form, with 0.2 read as
+picoseconds, left hold at +17.6 ps and was corrected.
 
 Run s2 ran the read-sharing revision's checks on run r23's build:
 sign-off's gate-level simulation passed 12 of 12 runs on the patched

@@ -133,9 +133,10 @@ eco_seq_routed_spef = ECO_SPEF=$(eco_seq_results)/6_eco_routed.spef
 # places, and their nets are routed again with the round's other touched
 # nets. The route then ends after ECO_SEQ_ROUTE_PASSES passes, and up to
 # ECO_SEQ_MARKER_ROUNDS rounds route again the nets that markers name.
-# This is not yet signed off (record *Utilization of the read-sharing
-# sequencer*), so make signoff builds the revision without it.
-ECO_SEQ_AREA_UTILIZATION ?=
+# Clean run u5 signed the revision off with it at both levels (record
+# *Utilization of the read-sharing sequencer*); give it empty to build the
+# revision of release 1.0 without it.
+ECO_SEQ_AREA_UTILIZATION ?= 56.85
 ECO_SEQ_AREA_SLACK ?= 25
 ECO_SEQ_AREA_MAX_SLEW ?= 300
 ECO_SEQ_ROUTE_PASSES ?= 8
@@ -333,7 +334,7 @@ eco-grid-frozen-fault:
 eco-data-slew-fault:
 	mkdir -p build/faults
 	cp $(eco_seq_results)/6_final.odb build/faults/data_slew_hold.txt.odb
-	{ cat $(eco_seq_results)/6_final.sdc; echo 'set_clock_uncertainty -hold 0.2 [all_clocks]'; } > build/faults/data_slew_hold.sdc
+	{ cat $(eco_seq_results)/6_final.sdc; echo 'set_clock_uncertainty -hold 200 [all_clocks]'; } > build/faults/data_slew_hold.sdc
 	! DATA_SLEW_SESSION=fast DATA_SLEW_BAR=$(ECO_SEQ_DATA_SLEW_BAR) DATA_SLEW_ODB=none \
 	  DATA_SLEW_SDC=$(CURDIR)/build/faults/data_slew_hold.sdc DATA_SLEW_LIST=$(CURDIR)/build/faults/data_slew_hold.txt \
 	  $(MAKE) $(eco_seq_args) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/data_slew_query.tcl \

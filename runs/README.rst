@@ -192,10 +192,17 @@ u4    fcbca86   mme_seq   final      +6.2      0         +13.2    0        0    
       on u3's             stage                                                             read-sharing
       route               again,                                                            sequencer
                           signoff
+u5    fcbca86   mme_seq   ECO share  +6.2      0         +13.2    0        0     4,288      Utilization of the
+      (clean              with area                                                         read-sharing
+      make                recovery,                                                         sequencer
+      signoff)            signoff
+u5              mme_top   ECO top    +0.3      0         +15.3    0        0     292        Utilization of the
+                          share,                                                            read-sharing
+                          signoff                                                           sequencer
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run u3's second row gives its final stage's own setup at SS and hold at FF, not sign-off's. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4 and t6's ECO row are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4, u5 and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
 the router's markers (the DRC deck passed on runs r7, r9, r21, r22, r23 and r24). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and

@@ -170,20 +170,48 @@ Run u5: clean build with area recovery
 --------------------------------------
 
 ``make signoff FLOW_CORES=8 ECO_SEQ_AREA_UTILIZATION=56.85`` from a fresh
-clone of commit fcbca86 with an empty build folder, started 11:32 UTC on
-2026-12-22, to rebuild runs u3 and u4 from committed files. The partitions
-were built and signed off in 170 minutes. The rest of the run had not ended
-when this record was written.
+clone of commit fcbca86 with an empty build folder, 11:32 to 16:40 UTC on
+2026-12-22 (307 minutes). Its ECO stage repeats runs u3 and u4 line for
+line: 796 cells sized (123 undone), 32.29 um2, 57.28% to 56.97%; the fast
+round routed with no restart to 0 markers (25.9 minutes, beside the top's
+build); 21 setup swaps (-26.6 ps to +5.9 ps); data slew 214 pins over
+300 ps, 13 drivers swapped, worst 315.5 ps, hold +9.8 ps at FF.
+
+.. code-block:: text
+
+   PASS  partitions built and signed off  170 min
+   PASS  read-sharing sequencer built and signed off  91 min
+   PASS  top built and signed off  95 min
+   PASS  read-sharing top built and signed off  28 min
+   FAIL  read-sharing: floorplan, scan and SLVT targets  0 min
+   SIGNOFF PASS mme_seq_eco: 29 passed
+   SIGNOFF PASS mme_top_eco: 30 passed
+   check_floorplan: utilization  STALE 57.0% (cells 4342 + macros 1580 over core 10394 um2)
+
+Every other step passed: both revisions' scan, four-state, flat timing,
+latency and IR scripts, ``eco-size`` (224 added, 13 moved, 0.74%), the grid
+check and its fault, and both hand-off views. The one failure is the pending
+list's utilization row, which the floorplan check reports as stale once the
+target passes; the row is removed with this record. Sign-off's figures for
+``mme_seq_eco``: setup +6.2 ps at SS, hold +13.2 ps at FF, shift +4,775 /
++41.7 ps at SS, cell area 4,288.3 um2, utilization 56.97%, power 24.304 mW,
+0 router markers, 993 cells resized, 224 added, 13 moved. ``mme_top_eco``:
+setup +0.3 ps, hold +15.3 ps, as before. ``runs/signoff.csv`` holds run
+u5's figures.
+
+After the run, ``make eco-data-slew-fault`` ran on u5's build. Its first
+form added 0.2 of hold uncertainty, which the constraints' picosecond units
+read as 0.2 ps, and the query's hold check passed (+17.6 ps); with 200 ps it
+stopped as it must: ``Data slew: the swaps leave hold at -182.2 ps at the
+fast corner``.
 
 State
 -----
 
-The stage is in the make files but off: ``make eco-seq
-ECO_SEQ_AREA_UTILIZATION=56.85`` runs it, and ``make signoff`` builds the
-read-sharing revision without it, as in release 1.0. With area recovery,
-the sequencer has signed off at ``mme_seq_eco`` with 57.0% (run u4), but
-the read-sharing top has not been signed off on that sequencer, so the
-utilization stays open in the pending list. Sizing about 800 base cells is
-a larger change to the base sequencer than the change order's own 237
-cells, though it counts against neither ``cells_added`` nor
-``cells_moved``.
+Area recovery is on by default (``ECO_SEQ_AREA_UTILIZATION ?= 56.85``),
+and ``make signoff`` builds the read-sharing revision with it; an empty
+value builds the revision of release 1.0. The worst signal slew leaves
+4.5 ps to the limit. Sizing 796 base cells is a larger change to the base
+sequencer than the change order's own 237 cells, though it counts against
+neither ``cells_added`` nor ``cells_moved``. No release has been built from
+this default with ``--release``.

@@ -19,7 +19,7 @@ include ci.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: help model bench xcheck scan targets bump-sources flat-timing latency top-closure signoff clean
+.PHONY: help model bench xcheck scan targets sram-rails bump-sources flat-timing latency top-closure signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -28,6 +28,7 @@ help:
 	@echo "make xcheck      four-state check of the control outputs"
 	@echo "make scan        scan shift simulation through every chain of every level"
 	@echo "make targets     floorplan, scan and SLVT targets on each level's final layout"
+	@echo "make sram-rails  vias from the grid to every SRAM supply rail of the partitions"
 	@echo "make flat-timing flat timing of the top across its partitions, every mode and corner"
 	@echo "make latency     read latency against its limit, with the routed hops"
 	@echo "make flow-LEVEL-STAGE   implementation flow (see flow/flow.mk)"
@@ -67,6 +68,15 @@ $(TARGET_CHECKS): targets-%:
 	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=$(call level_final,$*)/6_final.odb run
 	$(MAKE) $(call flow_args,$*) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl \
 	  RUN_LOG_NAME_STEM=slvt_share_final CHECK_ODB=$(call level_final,$*)/6_final.odb run
+
+# Vias from the M5 straps to every SRAM supply rail of the partitions
+# SRAM_RAILS_STAGE picks the database (6_final, or 2_floorplan for the grid
+# as built).
+SRAM_RAILS_STAGE ?= 6_final
+.PHONY: sram-rails
+sram-rails:
+	$(foreach level,$(FLOW_PARTITIONS),SRAM_ODB=$(call flow_results,$(level))/$(SRAM_RAILS_STAGE).odb \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/sram_rail_vias.tcl &&) true
 
 # Bump pad sources of the top, from its floorplan, into its sign-off file
 bump-sources:

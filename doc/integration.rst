@@ -321,12 +321,39 @@ identical (run r22). The SDC files come one for each corner, because a budget co
 from the mean clock arrival at the engine's port registers, and the register
 nearest that mean can differ between corners.
 
-The top's Liberty has no arc on 154 of its 479 signal pins (hand-off of run
-r22). These are every AXI4-Lite port, ``axi_rst_n`` and ``scan_out[4]``,
-which are launched or captured on the gated ``axi_clk`` that OpenSTA's timing
-model leaves out, and the 38 unread offset bits. Time the AXI4-Lite
-interface flat from the netlists, SPEF and SDC, or against the budgets
-below.
+Every pin that the engine reads or drives has a timing arc in the top's
+Liberty at each corner. Only the 42 input bits that the engine does not read
+have none: ``op_data[31:13]`` and ``op_data[127:109]`` (offset bits above
+the 13 that the engine addresses) and bits [1:0] of ``s_axi_awaddr`` and
+``s_axi_araddr`` (the byte offset). ``make handoff`` checks this for every
+level and corner and puts its report in ``lib/liberty_arcs.txt``. Up to
+release 1.0, 154 of the 479 signal pins had no arc: every AXI4-Lite port,
+``axi_rst_n`` and ``scan_out[4]``, besides the unread bits.
+
+The timing model can relate an arc only to a clock whose source is a port,
+and ``axi_clk`` is generated on the output of the clock gate. The views are
+therefore written with ``axi_clk`` removed, so that ``clk`` reaches the AXI
+registers through the gate: the AXI4-Lite ports, ``axi_rst_n`` and
+``scan_out[4]`` have setup, hold and clock-to-output arcs against ``clk``,
+with the clock insertion through the gate included. The arcs do not say
+which edges of ``clk`` the AXI registers use. They take and give data only
+at the edges where ``axi_clk`` rises, every second edge of ``clk`` (edge
+n+2 for ``axi_phase`` high in cycle n, see *Clocks*), so the chip times
+every AXI4-Lite port of the engine as a two-cycle path of ``clk``, from the
+master's launch edge to the engine's capture edge and back:
+
+.. code-block:: tcl
+
+   set_multicycle_path 2 -setup -to   [get_pins u_mme*/s_axi_*]
+   set_multicycle_path 1 -hold  -to   [get_pins u_mme*/s_axi_*]
+   set_multicycle_path 2 -setup -from [get_pins u_mme*/s_axi_*]
+   set_multicycle_path 1 -hold  -from [get_pins u_mme*/s_axi_*]
+
+with the instance names of the chip. ``axi_rst_n`` has the arc of the
+synchronizer's first stage, on ``clk`` through the gate; it is
+asynchronous, and the chip bounds it as in the table below rather than by
+the arc's hold. ``scan_out[4]`` is timed in shift mode, where
+``test_mode`` holds the gate open and every register runs on ``clk``.
 
 The views assume these budgets at the top (``constraints/mme_top_ports.sdc``
 and ``constraints/test_ports.sdc``). Each counts from the mean arrival of its

@@ -538,6 +538,30 @@ the top, because the drops of the levels add. The SRAMs count 4 mW for each
 pads on M9 at a 50 um pitch for each rail, modelled as source points over each
 pad's footprint.
 
+Inside the partitions, the SRAMs' supply pins are M4 rails across the
+macro, 96 nm wide, 55 of each supply on a 256x64 and 8 on a 64x28. The core
+grid's M5 straps (0.12 um wide, a VSS and a VDD strap every 5.4 um) cross
+them, and the SRAM grid joins each crossing from M4 to M5; the sequencer
+adds its own M5 straps over its SRAMs every 1.35 um. Each partition's grid
+stage prints 110 warnings PDN-0110, "No via inserted between M4 and M5",
+all at x = 16.632 um on VDD. They come from the mirrored 256x64 SRAMs of
+the column at the west edge (the bank's ``u_sub0`` and ``u_sub1``, the
+sequencer's ``u_prog0`` and ``u_prog1``, 55 rails each): their rails end at
+x = 16.672 um, and the VDD strap that starts at x = 16.632 um overlaps them
+by 40 nm, less than a V4 cut needs. That strap is a fourth one past the
+rail's last full crossing. ``make sram-rails`` (``scripts/sram_rail_vias.tcl``)
+counts the vias on every SRAM supply rail. In the partitions' floorplans of
+run v1, every rail keeps its other crossings: each rail of the bank has 3
+VDD vias, 5.4 um apart, like the rails of the bank's unmirrored SRAMs,
+whose west ends lie 4.9 um before their first VDD via; each 256x64 rail of
+the sequencer has 12 VDD vias, 1.35 um apart. No SRAM rail is short of the
+connections that the grid's pitch gives it, and IR drop and sign-off's grid
+check pass, so the base grid stays as it is. Moving the strap offset so that
+the grazing strap clears the rails, and with it the warnings, changes the
+base grid and waits for a release that changes the base. The script was seen
+to fail on a database without the grid (run v1's ``2_3_floorplan_tapcell``
+of the bank: 880 rails without a via).
+
 Top closure in the flow
 -----------------------
 

@@ -133,10 +133,13 @@ eco_seq_routed_spef = ECO_SPEF=$(eco_seq_results)/6_eco_routed.spef
 # places, and their nets are routed again with the round's other touched
 # nets. The route then ends after ECO_SEQ_ROUTE_PASSES passes, and up to
 # ECO_SEQ_MARKER_ROUNDS rounds route again the nets that markers name.
-# Clean run u5 signed the revision off with it at both levels (record
-# *Utilization of the read-sharing sequencer*); give it empty to build the
-# revision of release 1.0 without it.
-ECO_SEQ_AREA_UTILIZATION ?= 56.85
+# Clean run u5 signed the revision off with it at 56.85 at both levels, but
+# only by spending the base flow's slew margin: it sized long-net buffers
+# down, left 214 signal pins over 300 ps at SS (worst 315.5 ps against
+# sign-off's 320) and needed 13 SLVT swaps after routing (record
+# *Utilization of the read-sharing sequencer*). The candidates are not yet
+# chosen so that the margin holds, so it stays off, as in release 1.0.
+ECO_SEQ_AREA_UTILIZATION ?=
 ECO_SEQ_AREA_SLACK ?= 25
 ECO_SEQ_AREA_MAX_SLEW ?= 300
 ECO_SEQ_ROUTE_PASSES ?= 8

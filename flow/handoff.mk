@@ -38,8 +38,14 @@ handoff_top_libs = MACRO_SLOW_LIBS="$(call handoff_macro_libs,slow)" \
   MACRO_FAST_LIBS="$(call handoff_macro_libs,fast)" \
   MACRO_TYPICAL_LIBS="$(call handoff_macro_libs,typical)"
 
+# Every level's Liberty at every corner must give each pin that the engine
+# reads or drives a timing arc (scripts/liberty_arcs.py); the report goes
+# into the hand-off.
+handoff_arc_views = $(foreach corner,$(FLOW_VIEW_CORNERS),mme_top=$(HANDOFF_DIR)/views/mme_top_$(corner).lib \
+  mme_seq=$(handoff_seq_views)/mme_seq_$(corner).lib mme_bank=$(call flow_views,mme_bank)/mme_bank_$(corner).lib)
+
 # Check every input, write the top's LEF and Liberty, one corner a session,
-# then collect the views and the manifest
+# check their arcs, then collect the views, the arc report and the manifest
 # The partitions' views are those that the top was built and judged with,
 # and SPEF and SDC come from each level's sign-off run, whose extraction
 # and constraints as read (per mode and corner) belong to the same layout.
@@ -55,5 +61,7 @@ handoff:
 	    CORNERS=$$corner VIEW_CORNER=$$corner ABSTRACT_SOURCE=6_final VIEW_DIR=$(HANDOFF_DIR)/views \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract_$$corner run || exit 1; \
 	done
+	python3 scripts/liberty_arcs.py $(handoff_arc_views) > $(HANDOFF_DIR)/views/liberty_arcs.txt; \
+	  status=$$?; cat $(HANDOFF_DIR)/views/liberty_arcs.txt; exit $$status
 	python3 scripts/handoff.py write $(handoff_args)
 	rm -rf $(HANDOFF_DIR)/views

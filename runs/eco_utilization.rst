@@ -208,10 +208,13 @@ fast corner``.
 State
 -----
 
-Area recovery is on by default (``ECO_SEQ_AREA_UTILIZATION ?= 56.85``),
-and ``make signoff`` builds the read-sharing revision with it; an empty
-value builds the revision of release 1.0. The worst signal slew leaves
-4.5 ps to the limit. Sizing 796 base cells is a larger change to the base
-sequencer than the change order's own 237 cells, though it counts against
-neither ``cells_added`` nor ``cells_moved``. No release has been built from
-this default with ``--release``.
+Run u5 reached the band only by spending the base flow's slew margin. Its
+recovery sized cells down largest gain first, long-net buffers among them
+(``u_rdq/wire6260`` from BUFx16f to BUFx2, say); routed again, they left
+214 signal pins over 300 ps at SS, the worst at 315.5 ps against sign-off's
+320 ps, and 13 SLVT swaps were needed to pass. The base flow repairs with a
+30% slew margin, which the recovery spends for 0.3 points of utilization on
+an outline whose die cost does not change. Area recovery is therefore off
+again by default (``ECO_SEQ_AREA_UTILIZATION ?=``, empty), as in release
+1.0, and the utilization stays open in ``signoff/pending``. A recovery that
+chooses its cells so that the margin holds has not been run.

@@ -32,18 +32,18 @@ mme_seq,wire_length_um,239013
 mme_seq_eco,bench_cycles,14876
 mme_seq_eco,bench_peak_ops_per_kcycle,2000
 mme_seq_eco,bench_read_latency_cycles,7
-mme_seq_eco,cell_area_um2,4288.28
+mme_seq_eco,cell_area_um2,4320.58
 mme_seq_eco,core_area_um2,10393.8
 mme_seq_eco,die_area_um2,10424.8
 mme_seq_eco,excepted_endpoints,0
 mme_seq_eco,exceptions,4
-mme_seq_eco,hold_slack_ns,0.013223
+mme_seq_eco,hold_slack_ns,0.01162
 mme_seq_eco,period_ns,1.111
-mme_seq_eco,power_mw,24.304
-mme_seq_eco,setup_slack_ns,0.006159
+mme_seq_eco,power_mw,24.3105
+mme_seq_eco,setup_slack_ns,0.00573
 mme_seq_eco,synth_cells,29784
 mme_seq_eco,timed_endpoints,20236
-mme_seq_eco,wire_length_um,240947
+mme_seq_eco,wire_length_um,241825
 mme_top,bench_cycles,14876
 mme_top,bench_peak_ops_per_kcycle,2000
 mme_top,bench_read_latency_cycles,7
@@ -71,7 +71,7 @@ mme_top_eco,exceptions,9
 mme_top_eco,hold_slack_ns,0.015261
 mme_top_eco,max_delays_ns,1.111
 mme_top_eco,period_ns,1.111
-mme_top_eco,power_mw,241.023
+mme_top_eco,power_mw,241.03
 mme_top_eco,setup_slack_ns,0.000323
 mme_top_eco,synth_cells,1639
 mme_top_eco,timed_endpoints,3646

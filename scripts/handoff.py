@@ -5,11 +5,12 @@ import argparse
 import datetime
 import hashlib
 import json
-import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+import liberty_arcs
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["mme_top", "mme_seq", "mme_bank"]
@@ -43,10 +44,8 @@ def stamp(path):
 
 # Count the signal pins of a Liberty view that have no timing arc
 def pins_without_arcs(path):
-    pins = re.split(r'\n\s*pin\("', Path(path).read_text())[1:]
-    signals = [pin for pin in pins if not pin.startswith(("VDD\"", "VSS\""))]
-    missing = [pin for pin in signals if "timing()" not in pin.split("\n    pin(")[0]]
-    return len(missing), len(signals)
+    _, pins, timed = liberty_arcs.arcs(path)
+    return len([pin for pin in pins if pin not in timed]), len(pins)
 
 
 def pairs(items):
@@ -197,6 +196,10 @@ class Handoff:
                     self.put(self.runs[level] / "timing" / mode / corner / "effective.sdc",
                              f"sdc/{level}_{mode}_{corner}.sdc",
                              f"{level} constraints, {mode} mode, as read at {corner}", self.run_note(level))
+
+        # Arcs of every view
+        self.put(top_views / "liberty_arcs.txt", "lib/liberty_arcs.txt",
+                 "pins of every view without a timing arc", "make handoff (scripts/liberty_arcs.py)")
 
         # Change order
         if self.arguments.eco:

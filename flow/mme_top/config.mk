@@ -47,6 +47,12 @@ export SCAN_CHAINS = 2
 # Longest chain of each partition, from its own stitching
 export SCAN_BLOCK_CHAIN_LENGTHS = mme_bank 273 mme_seq 1151
 
+# Timing views
+# The AXI clock is generated on its clock gate's output, which the timing
+# model cannot name in an arc; the views time its registers on clk
+# (flow/scripts/abstract.tcl).
+export VIEW_GATED_CLOCKS = axi_clk
+
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2
 

@@ -17,6 +17,25 @@ rename set_driving_cell ""
 rename set_driving_cell_of_constraints set_driving_cell
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
+# Time gated clocks against their master's port
+# The timing model gives arcs only against clocks whose source is a port.
+# A generated clock named in VIEW_GATED_CLOCKS (the top's axi_clk, on the
+# output of its clock gate) would leave every port launched or captured on
+# it without an arc, so it is removed here: its master then reaches those
+# registers through the gate, and their ports get setup, hold and
+# clock-to-output arcs against the master's port. Ports on the removed clock
+# lose their budgets, which the model does not read. The cycle relation
+# between the two clocks is the integrator's to apply (a multicycle, in
+# the integration guide's section on the top's timing view).
+foreach name [expr { [info exists ::env(VIEW_GATED_CLOCKS)] ? $::env(VIEW_GATED_CLOCKS) : {} }] {
+  set clock [get_clocks -quiet $name]
+  if { $clock == "" } {
+    error "Views: VIEW_GATED_CLOCKS names $name, which the constraints do not define"
+  }
+  delete_generated_clock $clock
+  puts "Views: $name removed, its registers are timed on its master's port"
+}
+
 # Annotate parasitics
 if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
   read_spef $::env(RESULTS_DIR)/$stage.spef

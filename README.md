@@ -21,12 +21,14 @@ north edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 ## Targets and results
 
 Status: **release 1.0 (commit 34f9cae, run r24) signs off both revisions
-at every level, with the read-sharing sequencer's utilization (57.3%) open.
-Since then, area recovery in the read-sharing ECO stage closes it: clean run
-u5 (`make signoff FLOW_CORES=8 ECO_SEQ_AREA_UTILIZATION=56.85` from a fresh
-clone of commit fcbca86, now the default) signs off every level of both
-revisions and every own script passes, the utilization 57.0% included. No
-release has been made of it.**
+at every level, with the read-sharing sequencer's utilization (57.3%)
+open. Clean run u5 closed that utilization by area recovery in the ECO
+stage, but only by spending the base flow's slew margin (worst signal slew
+315.5 ps against sign-off's 320, 13 SLVT swaps after routing), so area
+recovery is off again and the utilization stays open. Since release 1.0 the
+top's Liberty views give every pin that the engine reads or drives a timing
+arc, the AXI4-Lite ports against `clk` (`make handoff` checks it). Release
+1.1 of this state has not been run yet.**
 
 - Release run r24: one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`
   from a fresh clone of commit f03e73b with an empty build folder (started
@@ -56,9 +58,8 @@ release has been made of it.**
 - Hand-off views: the release run's `make handoff` wrote 44 files for the
   base revision and 52 for the read-sharing revision (manifests included);
   they are not committed.
-- In release 1.0 the read-sharing sequencer's utilization, 57.3% against
-  the floorplan check's 55 to 57%, stood open; run u5 closes it (see
-  below).
+- The read-sharing sequencer's utilization, 57.3% against the floorplan
+  check's 55 to 57%, stands open in the pending list (see below).
 
 The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
 report, a review finding or a failing test. Since then two changes have been
@@ -94,23 +95,23 @@ Base revision (runs r23 and r24):
 | Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-Read-sharing revision (run u5 with area recovery; the bank is the base's; rows marked s2 are from runs s2 and r24, without it):
+Read-sharing revision (runs s2 and r24; the bank is the base's):
 
 | Target | Limit | Sequencer (`mme_seq_eco`) | Top (`mme_top_eco`) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns | +6.2 ps | +0.3 ps (the base top's lockup-latch borrow) |
-| Hold, at FF | 8 ps uncertainty | +13.2 ps | +15.3 ps |
-| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,775 / +41.7 ps | +1,043 / +50.3 ps |
-| Clock-pin slew at TT | 60 ps | 48.1 ps | 35.3 ps |
-| Port-register skew | 5% of the period (55.55 ps) | 26.4 ps | 37.8 ps |
-| Utilization | 56% in both partitions | 57.0% (cells 4,342 and SRAMs 1,580 over 10,394 um2; 796 base cells sized down by setup slack) | no target |
+| Core clock, setup at SS | 1.111 ns | +5.7 ps | +0.3 ps (the base top's lockup-latch borrow) |
+| Hold, at FF | 8 ps uncertainty | +11.6 ps | +15.3 ps |
+| Shift mode (100 MHz), setup and hold at SS | setup and hold | +4,778 / +40.2 ps | +1,043 / +50.3 ps |
+| Clock-pin slew at TT | 60 ps | 48.3 ps | 35.3 ps |
+| Port-register skew | 5% of the period (55.55 ps) | 30.1 ps | 37.8 ps |
+| Utilization | 56% in both partitions | **57.3%, open** (55 to 57% in the floorplan check) | no target |
 | Static IR drop | 3% per rail, summed over levels | 0.67% (limit 0.75) | 1.93% (limit 2.25); summed with the worst partition 2.56% VDD and 2.40% VSS (`make eco-ir-sum`) |
-| SLVT share | at most 25% at every level | 1.1% (s2; pass in u5, figure not read off) | 1.4% (s2; pass in u5) |
+| SLVT share | at most 25% at every level | 1.1% | 1.4% |
 | Scan | full scan, 8 top chains | 4 chains, shift simulation passes | 8 chains, 9,202 registers, shift simulation passes |
-| Flat timing across the hierarchy | setup and hold at SS and FF | | pass: func setup 0.0 ps at SS (the latch borrow) and +149.3 ps at FF, hold +43.0 ps at SS and +11.7 ps at FF; shift hold +42.5 ps at SS and +11.7 ps at FF |
+| Flat timing across the hierarchy | setup and hold at SS and FF | | pass: func setup 0.0 ps at SS (the latch borrow) and +149.3 ps at FF, hold +41.6 ps at SS and +11.7 ps at FF; shift hold +40.6 ps at SS and +11.7 ps at FF |
 | DRC and LVS | clean | pass, pass | pass (sampled windows), pass |
 | Router markers | none | 0 | 0 |
-| Read latency | at most 10 cycles | | 7 cycles (bench); routed hops meet the clock at SS with +395.6 ps (broadcast) and +461.8 ps (return) |
+| Read latency | at most 10 cycles | | 7 cycles (bench); routed hops meet the clock at SS with +399.4 ps (broadcast) and +458.6 ps (return) |
 | Change order's size | at most 1% of the sequencer's cells added or moved | 224 added, 13 moved: 237 of 31,888, 0.74% (`make eco-size`) | nothing (frozen) |
 | Frozen against the base | ports, pins, outline, grid and macro placement; the top entire | pass (ports, pins, pin order, outline, clock tree, placement with 13 moved cells under except); the grid by `make eco-grid-frozen`, pass | pass (ports, netlist, placement, clock tree, pins, pin order, base layers, outline, M1 to M9) |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** |
@@ -170,30 +171,36 @@ Closed:
   sequencer's utilization open. The patched
   RTL adds no register, so no flop joins a clock leaf or a scan chain.
 
-- The read-sharing sequencer's utilization: area recovery by setup slack
-  in the ECO stage (`flow/scripts/eco_area.tcl`, signal-slew swaps in its
-  final step, `flow/scripts/data_slew_query.tcl`) sizes 796 base cells
-  down and takes the sequencer from 57.3% to 57.0%. Clean run u5 (commit
-  fcbca86 with `ECO_SEQ_AREA_UTILIZATION=56.85`, 307 minutes): **SIGNOFF
-  PASS** at `mme_bank` (28 checks), `mme_seq` (28), `mme_top` (29),
-  `mme_seq_eco` (29) and `mme_top_eco` (30); every own script passed but
-  the floorplan targets, which flagged the pending list's utilization row
-  as stale, since removed. The change order stays at 224 added and 13 moved
-  (0.74%); sign-off counts 993 resized cells, which the 1% does not count.
-  Runs u1 to u4 led to it (record *Utilization of the read-sharing
-  sequencer*).
-
 Open:
 
+- The read-sharing sequencer's utilization, 57.3% against the floorplan
+  check's 55 to 57% (the specification's 56%), listed in the pending list
+  as `check_floorplan/mme_seq_eco/utilization`: the change order adds 224
+  cells on the base's frozen outline. After release 1.0, area recovery by
+  setup slack was added to the ECO stage, off unless
+  `ECO_SEQ_AREA_UTILIZATION` is given (`flow/scripts/eco_area.tcl`): in
+  scratch run u1 it reached 56.96% and routed clean after a marker round,
+  but failed sign-off's slew limit on 44 pins and its frozen placement on
+  one cell. With fixes for both, scratch run u3 (commit 56671d6) reached
+  56.97% and routed clean, but failed the slew limit on 39 pins behind
+  sized buffers; with the final stage's signal-slew swaps (commit fcbca86)
+  run u4 signed off `mme_seq_eco` (**SIGNOFF PASS**, 29 checks, 57.0%,
+  setup +6.2 ps, hold +13.2 ps, worst signal slew 315.5 ps against 320).
+  Clean run u5 of commit fcbca86 with area recovery then signed off every
+  level of both revisions at 57.0%, but it sized long-net buffers down
+  (u_rdq/wire6260 from BUFx16f to BUFx2, say), left 214 signal pins over
+  300 ps at SS and needed 13 SLVT swaps after routing: it spends the base
+  flow's 30% slew margin, so the stage stays off by default and the
+  utilization open. A recovery that keeps the margin has not been run
+  (record *Utilization of the read-sharing sequencer*).
 - Sign-off's frozen check has no key for the power grid alone, so the
   read-sharing sequencer's grid is compared by the project's own check
   (`make eco-grid-frozen`, which was seen to fail on a moved strap); the
   pending list holds this as a 'tool:' row.
-- The top's Liberty view has no arc on the AXI4-Lite pins, which are timed
-  on the gated `axi_clk` (`doc/integration.rst`).
 
 The pending list (`signoff/pending`) holds no sign-off miss of either
-revision: its one row is the 'tool:' row above.
+revision: its rows are the 'tool:' row above and the read-sharing
+sequencer's utilization in the project's floorplan check.
 
 ## Using the repository
 

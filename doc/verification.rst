@@ -732,6 +732,27 @@ stop with the check's message. It was seen to stop so on run u5's routed
 sequencer (``hold at -182.2 ps``); its first form, with 0.2 read as
 picoseconds, left hold at +17.6 ps and was corrected.
 
+``make handoff`` checks the Liberty views of every level at every corner
+(``scripts/liberty_arcs.py``): it lists the signal pins that no timing arc
+touches and fails on any that is not one of the unread offset bits that the
+interface description names (``op_data[31:13]``, ``op_data[127:109]`` and
+bits [1:0] of either AXI4-Lite address), and on a view that is missing or
+cannot be parsed. In run v1 it was seen to fail on the top's views written
+as release 1.0 wrote them (``VIEW_GATED_CLOCKS`` empty), from the top's
+placed database: 154 of 479 pins without an arc, as in the hand-off of
+release 1.0, of which 112 are not unread bits (every AXI4-Lite port but the
+four unread address bits, ``axi_rst_n`` and ``scan_out[4]``). With
+``axi_clk`` removed, the same database's views at all three corners left
+only the 42 unread bits, and the bank's and the sequencer's placed views
+passed (0 of 308 and 38 of 1,037 pins without an arc, the 38 all unread).
+Views written from the top's floorplan also lack arcs on the eight
+``scan_out`` bits, because the chains are stitched at placement; hand-off
+views come from the routed top.
+
+``make sram-rails`` (``scripts/sram_rail_vias.tcl``) fails where an SRAM
+supply rail has no via to M5, or a level has no SRAM; it was seen to fail on
+run v1's bank before its grid stage (880 rails without a via).
+
 Run s2 ran the read-sharing revision's checks on run r23's build:
 sign-off's gate-level simulation passed 12 of 12 runs on the patched
 sequencer's routed netlist and 24 of 24 on the read-sharing top, and its

@@ -439,14 +439,15 @@ it, and its GDS differs from the other's only in the ``mme_seq`` cell.
 Known misses
 ------------
 
-The base revision has no known miss: runs r23 and r24 (the release run)
-gave SIGNOFF PASS at every level, and flat timing, read latency, scan shift
-and the IR sum passed in the same runs. The read-sharing revision of
-release 1.0 (runs s2 and r24) signed off at every level, its own scripts
-passing but for one target: its sequencer's utilization, 57.3% of the core
-against 56% and the floorplan check's 55 to 57%. Its revision with area
-recovery in the ECO stage, now the make files' default, signed off at every
-level in clean run u5 with 57.0%, and its own scripts passed; it has not
-been released, so a hand-off of it names run u5 or a later run in its
-manifest.
+The base revision has no known miss: runs r23, r24 (release 1.0) and r25
+(release 1.1) gave SIGNOFF PASS at every level, and flat timing, read
+latency, scan shift and the IR sum passed in the same runs. The
+read-sharing revision of releases 1.0 and 1.1 signs off at every level, its
+own scripts passing but for one target: its sequencer's utilization, 57.3%
+of the core against 56% and the floorplan check's 55 to 57%. Its layout
+resizes 258 base cells in place besides the change order's 224 added and 13
+moved cells, all by the ECO's setup repair on the new compare's paths. Area
+recovery reached 57.0% in run u5 only by spending the slew margin, and with
+the margin kept it reaches 57.20% at best (run x1), so no release carries
+it.
 

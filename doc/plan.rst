@@ -323,6 +323,19 @@ after entry 15), which is the shared read's, and both entries are marked as hold
 stage extracts each entry's bytes with its own lane and width, as in the base
 revision. The change adds no register.
 
+In layout the change order adds 224 cells and moves 13 base cells, 0.74% of
+the sequencer's cells against the 1% allowed. It also resizes 258 base
+cells in place (sign-off's ``cells_resized`` in runs s2 and r25), none of
+them for area: the ECO's setup repair on the new compare's paths, which
+runs from the descriptor SRAMs through the address adder, sizes cells and
+swaps them to a faster Vt (275 of the first repair round's 304 resizes were
+Vt swaps), and its final stage swaps a few more by Vt. A resize keeps the
+cell's place, and a Vt swap its outline and pins, so no neighbour moves and
+no wire outside the touched nets changes. Area recovery, which would resize
+hundreds more (796 in run u5, mostly buffers), is off, because with the
+base's slew margin kept it cannot bring the sequencer below 57.20% (run x1),
+so the sequencer stands at 57.3% of its core.
+
 Clocks
 ------
 

@@ -136,12 +136,23 @@ eco_seq_routed_spef = ECO_SPEF=$(eco_seq_results)/6_eco_routed.spef
 # Clean run u5 signed the revision off with it at 56.85 at both levels, but
 # only by spending the base flow's slew margin: it sized long-net buffers
 # down, left 214 signal pins over 300 ps at SS (worst 315.5 ps against
-# sign-off's 320) and needed 13 SLVT swaps after routing (record
-# *Utilization of the read-sharing sequencer*). The candidates are not yet
-# chosen so that the margin holds, so it stays off, as in release 1.0.
+# sign-off's 320) and needed 13 SLVT swaps after routing. In margin mode
+# (below) it reached 57.20% at best, since nearly every logic cell is
+# already the smallest of its family and the rest of the area is on
+# buffers (run x1, record *Utilization of the read-sharing sequencer*), so
+# it stays off, as in releases 1.0 and 1.1.
 ECO_SEQ_AREA_UTILIZATION ?=
 ECO_SEQ_AREA_SLACK ?= 25
 ECO_SEQ_AREA_MAX_SLEW ?= 300
+# Margin mode: no buffer is sized, nor the driver of a net with more than
+# ECO_SEQ_AREA_MAX_FANOUT loads or a pin box over ECO_SEQ_AREA_MAX_NET um
+# (half perimeter), and each sized cell's output net stays at or under
+# ECO_SEQ_AREA_SLEW_TARGET ps at SS on the routed extraction: 70% of
+# sign-off's 320 ps, the margin that the base flow repairs to (SLEW_MARGIN
+# 30 in flow/common.mk).
+ECO_SEQ_AREA_SLEW_TARGET ?= 224
+ECO_SEQ_AREA_MAX_FANOUT ?= 8
+ECO_SEQ_AREA_MAX_NET ?= 30
 ECO_SEQ_ROUTE_PASSES ?= 8
 ECO_SEQ_MARKER_ROUNDS ?= 2
 # The route after area recovery stopped on a pin without an access point
@@ -149,7 +160,9 @@ ECO_SEQ_MARKER_ROUNDS ?= 2
 # base net below, and started again with it freed; it is freed up front.
 ECO_SEQ_AREA_FREE_NETS ?= u_rdq/_02759_
 eco_seq_area = $(if $(ECO_SEQ_AREA_UTILIZATION),ECO_AREA_UTILIZATION=$(ECO_SEQ_AREA_UTILIZATION) \
-  ECO_AREA_SLACK=$(ECO_SEQ_AREA_SLACK) ECO_AREA_MAX_SLEW=$(ECO_SEQ_AREA_MAX_SLEW))
+  ECO_AREA_SLACK=$(ECO_SEQ_AREA_SLACK) ECO_AREA_MAX_SLEW=$(ECO_SEQ_AREA_MAX_SLEW) \
+  ECO_AREA_SLEW_TARGET=$(ECO_SEQ_AREA_SLEW_TARGET) ECO_AREA_MAX_FANOUT=$(ECO_SEQ_AREA_MAX_FANOUT) \
+  ECO_AREA_MAX_NET=$(ECO_SEQ_AREA_MAX_NET))
 eco_seq_area_route = $(if $(ECO_SEQ_AREA_UTILIZATION),DETAILED_ROUTE_END_ITERATION=$(ECO_SEQ_ROUTE_PASSES) \
   ECO_MARKER_ROUNDS=$(ECO_SEQ_MARKER_ROUNDS))
 eco_seq_reroute_free = $(ECO_SEQ_FREE_NETS) $(if $(ECO_SEQ_AREA_UTILIZATION),$(ECO_SEQ_AREA_FREE_NETS))
@@ -351,3 +364,33 @@ eco-data-slew-fault:
 eco-size:
 	python3 scripts/eco_size.py --report build/signoff/mme_seq_eco/report.json \
 	  --base-netlist $(call flow_variant,mme_seq,$(ECO_SEQ_FROM))/6_final.v
+
+# Signal slew of the base and the read-sharing sequencer against the base
+# flow's margin, on each one's sign-off extraction at SS: the worst signal
+# pin and the pins over 300 ps and over ECO_SEQ_AREA_SLEW_TARGET ps
+# (flow/scripts/signal_slew.tcl). A figure, not a check: sign-off judges
+# the limit.
+signal_slew = SIGNAL_SLEW_ODB=$(2)/6_final.odb SIGNAL_SLEW_SDC=$(2)/6_1_fill.sdc \
+  SIGNAL_SLEW_SPEF=$(FLOW_ROOT)/build/signoff/$(3)/parasitics/SS.spef SIGNAL_SLEW_BAR=300 \
+  SIGNAL_SLEW_TARGET=$(ECO_SEQ_AREA_SLEW_TARGET) SIGNAL_SLEW_LIBERTY=$(FLOW_ROOT)/build/slew/liberty \
+  $(MAKE) $(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/signal_slew.tcl RUN_LOG_NAME_STEM=signal_slew run
+.PHONY: eco-slew-margin
+eco-slew-margin:
+	mkdir -p build/slew/liberty
+	$(call signal_slew,$(call flow_args,mme_seq) FLOW_VARIANT=$(ECO_SEQ_FROM),$(call flow_variant,mme_seq,$(ECO_SEQ_FROM)),mme_seq) \
+	  > build/slew/base.log 2>&1; status=$$?; grep '^Signal slew' build/slew/base.log || tail -n 20 build/slew/base.log; exit $$status
+	$(call signal_slew,$(eco_seq_args),$(eco_seq_results),mme_seq_eco) \
+	  > build/slew/share.log 2>&1; status=$$?; grep '^Signal slew' build/slew/share.log || tail -n 20 build/slew/share.log; exit $$status
+
+# Area that sizing down could recover on the read-sharing sequencer's first
+# routed database (before the repair rounds on its own extraction), and how
+# much keeps the margin (flow/scripts/area_headroom.tcl). A figure, not a
+# check.
+.PHONY: eco-area-headroom
+eco-area-headroom:
+	AREA_ODB=$(eco_seq_results)/6_eco_routed.odb AREA_SDC=$(eco_seq_results)/6_eco_routed.sdc \
+	  AREA_SPEF=$(eco_seq_results)/6_eco_routed.spef AREA_SLACK=50 AREA_FANOUT=$(ECO_SEQ_AREA_MAX_FANOUT) \
+	  AREA_NET=$(ECO_SEQ_AREA_MAX_NET) AREA_SLEW=$(ECO_SEQ_AREA_SLEW_TARGET) \
+	  $(MAKE) $(eco_seq_args) CORNERS=slow RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/area_headroom.tcl \
+	  RUN_LOG_NAME_STEM=area_headroom run > build/area_headroom.log 2>&1; status=$$?; \
+	  grep '^Area headroom' build/area_headroom.log || tail -n 20 build/area_headroom.log; exit $$status

@@ -205,6 +205,92 @@ read as 0.2 ps, and the query's hold check passed (+17.6 ps); with 200 ps it
 stopped as it must: ``Data slew: the swaps leave hold at -182.2 ps at the
 fast corner``.
 
+Run x1: area recovery that keeps the margin
+-------------------------------------------
+
+Run u5's recovery took its area largely from buffers. The ECO stage's area
+recovery now has a margin mode (``flow/scripts/eco_area.tcl``), which the
+make files give whenever recovery is asked for: no buffer is sized, since
+every buffer in the sequencer was put there by repair or by the tree; nor
+the driver of a net with more than 8 loads or a pin box over 30 um (half
+perimeter); and a size is kept only while every pin of the cell's output net
+stays at or under 224 ps at SS on the routed extraction, 70% of sign-off's
+320 ps, which is the margin that the base flow repairs to (``SLEW_MARGIN``
+30).
+
+Run x1 ran the repair round that holds the recovery (``6_eco_slow2``, with
+``ECO_SEQ_AREA_UTILIZATION=56.85`` at four threads) on run r25's routed
+read-sharing sequencer (``6_eco_routed``, the same database as run s2's),
+copied into a scratch build, with commit e498946's flow and this record's
+``eco_area.tcl``:
+
+.. code-block:: text
+
+   ECO area: utilization 57.28%, target 56.85%, 45.02 um2 to recover
+   ECO area: 184 cells with 50 ps of setup slack could size down
+   ECO area: margin mode, output nets held to 224 ps; left out: 639 buffers,
+     116 drivers of over 8 loads, 40 of nets over 30 um, 0 of nets already over the target
+   ECO area: 177 cells sized down (7 undone), 6.49 um2 recovered, utilization 57.28% to 57.22%
+   ECO area: the target 56.85% is not reached
+
+With 10 ps of setup slack kept in place of 25 (``ECO_SEQ_AREA_SLACK=10``),
+232 cells sized down for 8.85 um2, to 57.20%. The band's upper edge, 57.00%,
+needs 28.89 um2. ``make eco-area-headroom`` (``flow/scripts/area_headroom.tcl``)
+gives the reason, on the same database at SS:
+
+.. code-block:: text
+
+   Area headroom: utilization 57.28%; 57.00% needs 28.89 um2 and 56.85% 44.48 um2
+   combinational cells off the tree                                25723 cells,  2367.56 um2
+   of them with a smaller size, whatever their slack                1073 cells,   129.05 um2,  49.13 um2 to recover
+   with over 50 ps of setup slack                                  24632 cells,  2245.25 um2
+     buffers among them with a smaller size                          589 cells,    69.24 um2,  26.30 um2 to recover
+     logic cells among them with a smaller size                      308 cells,    35.76 um2,  13.21 um2 to recover
+     of these, at most 8 loads, 30 um and 224 ps                     170 cells,    18.85 um2,   6.07 um2 to recover
+
+Almost every combinational cell has slack to spare, but 96% of them are
+already the smallest of their family at their Vt. Sizing every cell that
+has a smaller size, whatever its slack, would recover 49.13 um2; of the
+39.51 um2 on cells with over 50 ps, 26.30 um2 are on buffers, which hold
+the slew margin. The logic that margin mode may size gives 6.07 um2, a
+fifth of what the band needs. The band therefore cannot be reached by
+sizing down with the base's margin kept, and release 1.1 is built without
+area recovery. Routing x1's result was not run, since it stays outside the
+band.
+
+The sequencers' figures beside each other. Slew is at SS on each one's
+sign-off extraction (``make eco-slew-margin``, ``flow/scripts/signal_slew.tcl``),
+but for u5, whose build is lost: its figures are the data slew query's on
+the flow's own extraction.
+
+========================== =============== =============== ================= ================
+Figure                     Base sequencer  Read-sharing,   Read-sharing with Margin mode
+                           (r25, as r23)   no recovery     recovery (u5)     (x1, not routed)
+                                           (r25, as s2)
+========================== =============== =============== ================= ================
+Worst signal slew at SS    260.4 ps        223.2 ps        315.5 ps after    not routed
+                                                           13 SLVT swaps
+Signal pins over 300 ps    0               0               214 before the    not routed
+                                                           swaps, 45 after
+Signal pins over 224 ps    169             0               not read          not routed
+Cells resized (sign-off)   none            258             993               258 and 177
+                                                                             sized down
+SLVT share                 SLVT_BASE       SLVT_SHARE      pass, not read    not routed
+Setup at SS / hold at FF   +7.5 / +13.1 ps +5.7 / +11.6 ps +6.2 / +13.2 ps   25 ps kept on
+                                                                             each sized cell
+Power (TT, workload)       24.289 mW       24.310 mW       24.304 mW         not routed
+Utilization                57.00%          57.28%          56.97%            57.22%
+Nets routed again          none            862             not read          not routed
+(sign-off)
+========================== =============== =============== ================= ================
+
+The read-sharing revision without recovery resizes 258 base cells, all in
+its own repair rounds: the setup repair on the new compare's paths, limited
+to Vt swaps, sizing and pin swaps, and the final stage's Vt query (record
+*Read-sharing ECO of the sequencer*). A resize keeps the cell's place, and a
+Vt swap its outline and pins. The change order's own count stays at 224
+cells added and 13 moved.
+
 State
 -----
 
@@ -213,8 +299,11 @@ recovery sized cells down largest gain first, long-net buffers among them
 (``u_rdq/wire6260`` from BUFx16f to BUFx2, say); routed again, they left
 214 signal pins over 300 ps at SS, the worst at 315.5 ps against sign-off's
 320 ps, and 13 SLVT swaps were needed to pass. The base flow repairs with a
-30% slew margin, which the recovery spends for 0.3 points of utilization on
-an outline whose die cost does not change. Area recovery is therefore off
-again by default (``ECO_SEQ_AREA_UTILIZATION ?=``, empty), as in release
-1.0, and the utilization stays open in ``signoff/pending``. A recovery that
-chooses its cells so that the margin holds has not been run.
+30% slew margin, which the recovery spent for 0.3 points of utilization on
+an outline whose die cost does not change. With the margin kept (run x1),
+sizing down reaches 57.20% at best, so area recovery is off by default
+(``ECO_SEQ_AREA_UTILIZATION ?=``, empty), as in releases 1.0 and 1.1, and
+the utilization stays open in ``signoff/pending``: 57.3% against 56%, from
+the change order's 29 um2 on the base's frozen outline, which stood at
+56.99%. Asked for, recovery runs in margin mode; only an empty
+``ECO_SEQ_AREA_SLEW_TARGET`` gives u5's form.

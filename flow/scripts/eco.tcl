@@ -287,11 +287,14 @@ if { $round_corner == "fast" } {
 # ECO_AREA_UTILIZATION gives the level's utilization to come back to,
 # ECO_AREA_SLACK the setup slack in ps that each sized cell's paths keep,
 # and ECO_AREA_MAX_SLEW the slew in ps that no pin may pass after a sizing
-# (flow/scripts/eco_area.tcl). Only a slow round sizes for area.
+# (flow/scripts/eco_area.tcl). ECO_AREA_SLEW_TARGET, ECO_AREA_MAX_FANOUT and
+# ECO_AREA_MAX_NET (um) turn on its margin mode. Only a slow round sizes for
+# area.
 if { $round_corner == "slow" && [eco_setting ECO_AREA_UTILIZATION ""] != "" } {
   source $::env(FLOW_SCRIPTS)/eco_area.tcl
   set area_sized [eco_recover_area $::env(ECO_AREA_UTILIZATION) [eco_setting ECO_AREA_SLACK 60] \
-    [eco_setting ECO_AREA_MAX_SLEW 300] $::env(REPORTS_DIR)/${result_stage}_area.txt]
+    [eco_setting ECO_AREA_MAX_SLEW 300] $::env(REPORTS_DIR)/${result_stage}_area.txt \
+    [eco_setting ECO_AREA_SLEW_TARGET ""] [eco_setting ECO_AREA_MAX_FANOUT ""] [eco_setting ECO_AREA_MAX_NET ""]]
   report_round "$round_corner after area recovery"
   # A sized cell is narrower and fits where it stands, so legalization
   # holds it in place with the unchanged cells; left free, one moved a

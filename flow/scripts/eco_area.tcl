@@ -10,6 +10,15 @@
 # clock-tree cells, hold cells and cells without an output are left as they
 # are. Sized cells keep their place; the round's later steps find their nets
 # by the changed pin shapes and route them again.
+#
+# With a slew target (margin mode), recovery keeps the base flow's repair
+# margin instead of spending it: buffers are left as they are, since every
+# buffer in the level was put there by repair or by the tree; so is the
+# driver of a net with more than max_fanout loads or a pin bounding box
+# over max_net_um; and a size is kept only while every pin of the cell's
+# output net stays at or under the target at the loaded corner, on the
+# routed extraction. Run u5, without it, sized long-net buffers down and
+# left 214 signal pins over 300 ps after routing.
 
 proc eco_area_totals { block } {
   set cells 0.0
@@ -58,7 +67,49 @@ proc eco_area_pins { master } {
   return [lsort $pins]
 }
 
-proc eco_recover_area { target_pct min_slack max_slew report_file } {
+# The worst slew at the loaded corner over the pins of a net, in ps
+proc eco_area_net_slew { net_name } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Loads and the pin bounding box's half perimeter (um) of a db net
+proc eco_area_net_size { net dbu } {
+  set loads 0
+  set xs [list]
+  set ys [list]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    incr loads
+  }
+  if { [llength $xs] < 2 } {
+    return [list $loads 0.0]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set hpwl [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu) }]
+  return [list $loads $hpwl]
+}
+
+proc eco_recover_area { target_pct min_slack max_slew report_file
+                        { slew_target "" } { max_fanout "" } { max_net_um "" } } {
+  set margin_mode [expr { $slew_target ne "" }]
+  set left_out [dict create buffer 0 fanout 0 length 0 slew 0]
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -132,14 +183,41 @@ proc eco_recover_area { target_pct min_slack max_slew report_file } {
     if { $pin == "" } {
       continue
     }
+    set output_net ""
+    if { $margin_mode } {
+      if { [string match BUF* $name] } {
+        dict incr left_out buffer
+        continue
+      }
+      set net [[$inst findITerm [lindex [split $output /] end]] getNet]
+      lassign [eco_area_net_size $net $dbu] loads hpwl
+      if { $max_fanout ne "" && $loads > $max_fanout } {
+        dict incr left_out fanout
+        continue
+      }
+      if { $max_net_um ne "" && $hpwl > $max_net_um } {
+        dict incr left_out length
+        continue
+      }
+      set output_net [$net getName]
+      if { [eco_area_net_slew $output_net] > $slew_target } {
+        dict incr left_out slew
+        continue
+      }
+    }
     set slack [get_property $pin slack_max]
     if { $slack == "" || $slack == "INF" || $slack < 2 * $min_slack } {
       continue
     }
-    lappend candidates [list [expr { $area - [lindex $smaller 0 1] }] $inst $area $smaller $output]
+    lappend candidates [list [expr { $area - [lindex $smaller 0 1] }] $inst $area $smaller $output $output_net]
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
   puts "ECO area: [llength $candidates] cells with [expr { 2 * $min_slack }] ps of setup slack could size down"
+  if { $margin_mode } {
+    puts "ECO area: margin mode, output nets held to $slew_target ps; left out: [dict get $left_out buffer] buffers,\
+      [dict get $left_out fanout] drivers of over $max_fanout loads, [dict get $left_out length] of nets over\
+      $max_net_um um, [dict get $left_out slew] of nets already over the target"
+  }
 
   # Size down, to the smallest size that keeps the limits, largest gain
   # first
@@ -157,7 +235,7 @@ proc eco_recover_area { target_pct min_slack max_slew report_file } {
     if { $recovered >= $goal } {
       break
     }
-    lassign $candidate gain inst area smaller output
+    lassign $candidate gain inst area smaller output output_net
     set old [[$inst getMaster] getName]
     set kept 0
     foreach size $smaller {
@@ -165,7 +243,8 @@ proc eco_recover_area { target_pct min_slack max_slew report_file } {
       replace_cell [$inst getName] [$small getName]
       set slack [get_property [get_pins $output] slack_max]
       if { $slack >= $min_slack && [sta::max_slew_violation_count] <= $slews
-           && [sta::max_capacitance_violation_count] <= $caps } {
+           && [sta::max_capacitance_violation_count] <= $caps
+           && (!$margin_mode || [eco_area_net_slew $output_net] <= $slew_target) } {
         set kept 1
         break
       }
@@ -188,8 +267,9 @@ proc eco_recover_area { target_pct min_slack max_slew report_file } {
   puts [format "ECO area: %d cells sized down (%d undone), %.2f um2 recovered, utilization %.2f%% to %.2f%%" \
     [llength $sized] $undone [expr { $recovered / $um2 }] $before_pct $after_pct]
   set stream [open $report_file w]
-  puts $stream [format "# Cells sized down for area: utilization %.2f%% to %.2f%%, target %.2f%%, minimum setup slack %s ps" \
-    $before_pct $after_pct $target_pct $min_slack]
+  puts $stream [format "# Cells sized down for area: utilization %.2f%% to %.2f%%, target %.2f%%, minimum setup slack %s ps%s" \
+    $before_pct $after_pct $target_pct $min_slack \
+    [expr { $margin_mode ? ", output nets at most $slew_target ps, no buffer, at most $max_fanout loads and $max_net_um um" : "" }]]
   foreach line $sized {
     puts $stream [join $line " "]
   }

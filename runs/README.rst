@@ -199,6 +199,14 @@ u5    fcbca86   mme_seq   ECO share  +6.2      0         +13.2    0        0    
 u5              mme_top   ECO top    +0.3      0         +15.3    0        0     292        Utilization of the
                           share,                                                            read-sharing
                           signoff                                                           sequencer
+v1    819cf77   all       views at   n/a       n/a       n/a      n/a      n/a   n/a        Release run of both
+                          placement                                                         revisions (arc check
+                                                                                            trial, doc/verification)
+r25   e498946   all five  signoff,   as r24    0         as r24   0        0     as r24     Release run of both
+                          --release                                                         revisions, 1.1
+x1    r25's     mme_seq   ECO area,  n/a       n/a       n/a      n/a      n/a   n/a        Utilization of the
+                          margin                                                            read-sharing sequencer
+                          mode                                                              (57.22%, not routed)
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run u3's second row gives its final stage's own setup at SS and hold at FF, not sign-off's. The figures of runs r5,

@@ -275,7 +275,7 @@ Signal pins over 300 ps    0               0               214 before the    not
 Signal pins over 224 ps    169             0               not read          not routed
 Cells resized (sign-off)   none            258             993               258 and 177
                                                                              sized down
-SLVT share                 SLVT_BASE       SLVT_SHARE      pass, not read    not routed
+SLVT share                 0.1%            1.1%            pass, not read    not routed
 Setup at SS / hold at FF   +7.5 / +13.1 ps +5.7 / +11.6 ps +6.2 / +13.2 ps   25 ps kept on
                                                                              each sized cell
 Power (TT, workload)       24.289 mW       24.310 mW       24.304 mW         not routed

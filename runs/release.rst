@@ -151,3 +151,46 @@ this run is tagged 1.0. The read-sharing sequencer's utilization is not
 signed off: it stays in the pending list and in the README's open items.
 The whole run took 371 minutes on 15 cores, eight threads a level.
 
+
+Release 1.1
+===========
+
+Run r25 is the release run of 1.1: one ``make signoff FLOW_CORES=8
+SIGNOFF_ARGS=--release`` in a fresh clone of commit e498946 with an empty
+build folder and the lock beside it, 21:16 UTC on 2026-12-22 to 02:02 UTC
+on 2026-12-23 (286 minutes). Nothing was pulled in during the run.
+
+.. code-block:: text
+
+   SIGNOFF PASS mme_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mme_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mme_seq_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mme_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``build/signoff/summary.txt``: every one of its 23 steps passed (partitions
+152 min, read-sharing sequencer 67, top 88, read-sharing top 27, the rest
+under 10 each). The top's variant is ``eco`` again. Sign-off's figures equal
+those of runs r23 and s2: setup +17.5 / +7.5 / +0.3 ps and hold +10.3 /
++13.1 / +15.3 ps for bank, sequencer and top; +5.7 / +11.6 ps for the
+read-sharing sequencer at 57.28%; power 54.0, 24.3 and 24.3 mW. Flat timing
+reads func setup 0.0 ps at SS and +149.3 at FF, hold +43.5 at SS and +11.7
+at FF (read-sharing +41.6 and +11.7); the hops +402.9 and +456.5 ps
+(read-sharing +399.4 and +458.6); the IR sum 2.557% VDD and 2.401% VSS.
+SLVT shares: bank 0.2%, sequencer 0.1% (43 of 31,879), read-sharing
+sequencer 1.1% (347 of 32,103), top 1.4%. The floorplan check lists the
+read-sharing utilization as OPEN (57.3%, pending).
+
+``make handoff`` wrote 45 files for the base revision and 53 for the
+read-sharing one (manifests included, not committed), with the arc report:
+
+.. code-block:: text
+
+   liberty_arcs: PASS mme_top .../mme_top_slow.lib: cell mme_top, 42 of 479 signal pins without an arc, 42 of them unread offset bits, 0 others
+   liberty_arcs: PASS mme_seq .../mme_seq_slow.lib: cell mme_seq, 38 of 1037 signal pins without an arc, 38 of them unread offset bits, 0 others
+   liberty_arcs: PASS mme_bank .../mme_bank_slow.lib: cell mme_bank, 0 of 308 signal pins without an arc, 0 of them unread offset bits, 0 others
+   liberty_arcs: PASS 9 views
+
+and the same at the fast and typical corners and for the read-sharing
+revision. ``runs/signoff.csv`` holds the figures of runs r23 and s2, which
+r25's record check found within bounds; it was not renewed.

@@ -20,16 +20,30 @@ north edge, the top's own cells in the 11.664 um and 10.8 um channels.*
 
 ## Targets and results
 
-Status: **release 1.0 (commit 34f9cae, run r24) signs off both revisions
-at every level, with the read-sharing sequencer's utilization (57.3%)
-open. Clean run u5 closed that utilization by area recovery in the ECO
-stage, but only by spending the base flow's slew margin (worst signal slew
-315.5 ps against sign-off's 320, 13 SLVT swaps after routing), so area
-recovery is off again and the utilization stays open. Since release 1.0 the
-top's Liberty views give every pin that the engine reads or drives a timing
-arc, the AXI4-Lite ports against `clk` (`make handoff` checks it). Release
-1.1 of this state has not been run yet.**
+Status: **release 1.1 (commit e498946, release run r25) signs off both
+revisions at every level with `--release`, and every own script passes,
+the new Liberty arc check included. It closes the timing views: every pin
+that the engine reads or drives now has an arc in the top's Liberty at every
+corner, the AXI4-Lite ports against `clk` (`doc/integration.rst`). It
+leaves open the read-sharing sequencer's utilization, 57.3% against the
+band of 55 to 57%: area recovery that keeps the base's slew margin reaches
+57.20% at best (run x1), so 1.1, like 1.0, is built without it.**
 
+Releases (the commit is also tagged):
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 34f9cae (run of f03e73b with 575cd9d's make files) | r24 | Both revisions signed off at every level; read-sharing utilization open. |
+| 1.1 | e498946 | r25 (286 minutes, 2026-12-22 21:16 to 2026-12-23 02:02 UTC) | Top's Liberty with an arc on every used pin (`axi_clk` removed for the views), arc check in `make handoff`, `make sram-rails`; area recovery off again; same layouts' figures as 1.0. |
+
+- Release run r25: one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`
+  in a fresh clone of commit e498946 with an empty build folder and the
+  lock beside it, one commit from start to end. **SIGNOFF PASS** at
+  `mme_bank` (29 checks), `mme_seq` (29), `mme_top` (30), `mme_seq_eco`
+  (30) and `mme_top_eco` (31), the record check included; all 23 steps of
+  `build/signoff/summary.txt` passed (record *Release run of both
+  revisions*, section Release 1.1). Its figures equal runs r23, s2 and r24
+  in every table below.
 - Release run r24: one `make signoff FLOW_CORES=8 SIGNOFF_ARGS=--release`
   from a fresh clone of commit f03e73b with an empty build folder (started
   22:47 UTC on 2026-12-21, eight threads a level). The partitions' first
@@ -70,7 +84,7 @@ made, and the read-sharing revision's RTL is a patch (`eco/rtl.patch`):
 | a29477f | top | The top chains the partitions' scan segments, with lockup latches between banks. | The routed top's equivalence and RTL checks found 16 partition scan inputs wired otherwise than in the RTL. |
 | 0d68137 | sequencer | The stop lands at the end of the pass being issued: the issue stage decides it, lane 1 waits beside a stopping last entry, and the operations fetched beyond the pass are discarded. | Design review case S3: the stop landed at the fetch's next wrap, several passes after the issuing pass for short programs, so the cluster had to supply operands for emulation cycles that it might never compute. |
 
-Base revision (runs r23 and r24):
+Base revision (runs r23, r24 and r25):
 
 | Target | Limit | Bank | Sequencer | Top (ECO variant eco) |
 |---|---|---|---|---|
@@ -95,7 +109,7 @@ Base revision (runs r23 and r24):
 | Size | 105,000 cells estimated, 85,000 planned (OPQ_DEPTH 20) | 13,375 synthesized | 29,820 synthesized | 1,639 synthesized; 84,959 over all levels, four banks counted |
 | Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
-Read-sharing revision (runs s2 and r24; the bank is the base's):
+Read-sharing revision (runs s2, r24 and r25; the bank is the base's):
 
 | Target | Limit | Sequencer (`mme_seq_eco`) | Top (`mme_top_eco`) |
 |---|---|---|---|
@@ -171,6 +185,17 @@ Closed:
   sequencer's utilization open. The patched
   RTL adds no register, so no flop joins a clock leaf or a scan chain.
 
+- Timing views (release 1.1): the top's views are written with `axi_clk`
+  removed, so every AXI4-Lite port, `axi_rst_n` and `scan_out[4]` have arcs
+  against `clk`; `make handoff` fails on any pin without an arc but the 42
+  unread offset bits, and in run r25 all nine views of each revision passed
+  (top 42 of 479, sequencer 38 of 1,037, bank 0 of 308 pins without an
+  arc). The chip applies a two-cycle multicycle to the AXI4-Lite ports.
+- The partitions' grid warnings PDN-0110 (110 each, at x = 16.632 um):
+  an M5 strap grazes the M4 rails' east ends of the mirrored west-column
+  SRAMs by 40 nm; every SRAM rail keeps its other vias (`make sram-rails`,
+  `doc/plan.rst`, section Power), so the base grid stays.
+
 Open:
 
 - The read-sharing sequencer's utilization, 57.3% against the floorplan
@@ -191,8 +216,12 @@ Open:
   (u_rdq/wire6260 from BUFx16f to BUFx2, say), left 214 signal pins over
   300 ps at SS and needed 13 SLVT swaps after routing: it spends the base
   flow's 30% slew margin, so the stage stays off by default and the
-  utilization open. A recovery that keeps the margin has not been run
-  (record *Utilization of the read-sharing sequencer*).
+  utilization open. With the margin kept (margin mode, run x1 on r25's
+  routed sequencer) it reaches 57.20% at best: 96% of the logic cells are
+  already the smallest of their family, and 26.3 of the 39.5 um2 that cells
+  with slack could give are on repair buffers (record *Utilization of the
+  read-sharing sequencer*). The cause is the change order's 29 um2 on the
+  base's frozen outline, which stood at 56.99%.
 - Sign-off's frozen check has no key for the power grid alone, so the
   read-sharing sequencer's grid is compared by the project's own check
   (`make eco-grid-frozen`, which was seen to fail on a moved strap); the

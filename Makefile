@@ -19,7 +19,7 @@ include ci.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: help model bench xcheck scan targets sram-rails bump-sources flat-timing latency top-closure signoff clean
+.PHONY: help model bench xcheck scan targets sram-rails bump-sources bump-compare channel-cuts congestion flat-timing latency top-closure signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -29,6 +29,10 @@ help:
 	@echo "make scan        scan shift simulation through every chain of every level"
 	@echo "make targets     floorplan, scan and SLVT targets on each level's final layout"
 	@echo "make sram-rails  vias from the grid to every SRAM supply rail of the partitions"
+	@echo "make bump-sources  bump pads of the top from its floorplan into both tops' sign-off files"
+	@echo "make bump-compare  both tops' sign-off files hold the same pads, all on the die"
+	@echo "make channel-cuts  nets across the cuts beside the sequencer against their tracks"
+	@echo "make congestion  global-route use of the top's channels by layer, with a picture"
 	@echo "make flat-timing flat timing of the top across its partitions, every mode and corner"
 	@echo "make latency     read latency against its limit, with the routed hops"
 	@echo "make flow-LEVEL-STAGE   implementation flow (see flow/flow.mk)"
@@ -78,10 +82,45 @@ sram-rails:
 	$(foreach level,$(FLOW_PARTITIONS),SRAM_ODB=$(call flow_results,$(level))/$(SRAM_RAILS_STAGE).odb \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/sram_rail_vias.tcl &&) true
 
-# Bump pad sources of the top, from its floorplan, into its sign-off file
+# Bump pad sources of the top, from its floorplan, into both tops' sign-off
+# files, which must then hold the same pads, all on the top's die
+TOP_SIGNOFF_FILES = signoff/mme_top.toml signoff/mme_top_eco.toml
+TOP_DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/mme_top/config.mk)
 bump-sources:
 	openroad -no_init -no_splash -exit scripts/bump_sources.tcl
-	python3 scripts/bump_splice.py build/ir/bump_sources.toml signoff/mme_top.toml
+	python3 scripts/bump_splice.py build/ir/bump_sources.toml $(TOP_SIGNOFF_FILES)
+	$(MAKE) bump-compare
+bump-compare:
+	python3 scripts/bump_splice.py --compare --die $(TOP_DIE_AREA) $(TOP_SIGNOFF_FILES)
+
+# Nets across the cuts beside the sequencer against their tracks
+# CUT_STAGE picks the top's database (3_place, or 3_3_place_gp and later).
+CUT_STAGE ?= 3_place
+channel-cuts:
+	$(MAKE) $(call flow_args,mme_top) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/channel_cuts.tcl \
+	  CUT_ODB=$(call flow_results,mme_top)/$(CUT_STAGE).odb RUN_LOG_NAME_STEM=channel_cuts_$(CUT_STAGE) run
+
+# Global-route congestion of the top, by channel and layer
+# CONGESTION_STAGE picks the database (5_1_grt, or 3_place before the tree);
+# the router's picture, the tables and a small picture of the highest layer
+# use in 2.16 um tiles (congestion_map.png) go to build/congestion.
+CONGESTION_STAGE ?= 5_1_grt
+CONGESTION_VARIANT ?= base
+congestion:
+	rm -rf build/congestion
+	mkdir -p build/congestion
+	FASTROUTE_TCL=$(CURDIR)/flow/scripts/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$$(sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk) \
+	  MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/mme_top/config.mk) \
+	  MIN_CLK_ROUTING_LAYER=M4 QT_QPA_PLATFORM=offscreen \
+	  CONGESTION_ODB=$(call flow_variant,mme_top,$(CONGESTION_VARIANT))/$(CONGESTION_STAGE).odb \
+	  CONGESTION_OUT=$(CURDIR)/build/congestion \
+	  openroad -gui -no_splash -threads 4 scripts/congestion_map.tcl -exit > build/congestion/log 2>&1 || \
+	  { tail -n 20 build/congestion/log; exit 1; }
+	grep -A8 '^Layer .*Resource .*Demand' build/congestion/log | tail -n 8
+	klayout -zz -r scripts/congestion_png.py -rd folder=build/congestion -rd png=build/congestion/congestion_map.png
+	python3 scripts/congestion_channels.py build/congestion > build/congestion/channels.report; \
+	  status=$$?; cat build/congestion/channels.report; exit $$status
 
 # Flat timing across the hierarchy
 flat-timing:
@@ -98,11 +137,13 @@ latency: bench
 # The base flow closes the top. Where sign-off's timing and electrical
 # checks of the routed base still fail, one ECO stage repairs it on
 # sign-off's extraction of the base and routes only the nets that it
-# touched, into variant eco.
+# touched, into variant eco. A base that passes gets the flow's final SDC,
+# which the gds target leaves out and the read-sharing top copies.
 TOP_CLOSURE_CHECKS = parasitics,slack,clocks,electrical
 top-closure: flow-mme_top-gds
 	rm -f $(TOP_VARIANT_FILE)
 	if signoff run signoff/mme_top.toml -D variant=base --only $(TOP_CLOSURE_CHECKS) --out build/signoff-top-base; then \
+	  $(MAKE) $(call flow_args,mme_top) $(call flow_results,mme_top)/6_final.sdc && \
 	  echo base > $(TOP_VARIANT_FILE); \
 	else \
 	  $(MAKE) flow-mme_top-eco ECO_FROM=base ECO_VARIANT=eco \

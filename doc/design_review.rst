@@ -351,3 +351,87 @@ found no functional fault in the patch.
        adder's inputs (memory, slice and offset) in place of its sum, which
        would narrow sharing to reads of one memory.
      - Sign-off of the revision's sequencer, not yet run.
+
+
+Review of the smaller outline
+-----------------------------
+
+The plan for a smaller die, with the partitions as released in 1.1, was
+worked through five cases: the nets that cross each channel against its
+tracks, the east-west wires, the bump pads on the smaller die, the
+read-sharing top's pad map and the limits on the outline. Each row gives
+the failing case, its severity, the fix and the test or run that covers it.
+The runs are those of the record *Top on the smaller outline*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Equal 7.344 um channels at c = 4.32 um overflow the cut below
+       ``u_bank0``: every west pin of ``u_seq`` lies below its SRAM stack,
+       so the bank 0 side's broadcast and return nets, the load port and
+       control, and the west crossings all pass the channel beside ``u_seq``
+       below the bank (run q1: 402 nets on 337 tracks, 119.4%).
+     - serious
+     - Upright channels sized from what they carry, and the AXI slave held
+       next to its pins. At c = 4.32 um no split routed: the channel between
+       the west banks could not carry the AXI slave's ports and nets
+       (5,866 and 9,284 overflowing edges after the tree, runs f3 and f7),
+       so the engine takes the fallback c = 6.48 um with channels of 4.32,
+       11.232 and 10.8 um and the slave in the first 75 um of the channel
+       between the west banks.
+     - ``make channel-cuts``, which fails over 100% (run q1 fails; run d1:
+       402 nets, 75.8% west and 308 nets, 60.7% east) and ``make
+       congestion`` on global routing, which fails on any gcell of a
+       channel over 100% (run d1: none on M2 to M7, the router's overflow
+       0 on every layer).
+   * - D2
+     - The plan sent the top's east-west wires across ``u_seq`` on M7, which
+       runs upright while ``u_seq`` blocks M1 to M6; an early trial stopped
+       on GRT-0116 with six such nets over the sequencer.
+     - medium
+     - The crossings (the partitions' reset, the east clock, the scan links
+       between banks) stay buffered in the south channel
+       (``CROSSING_BLOCK``), beside the stream, trace and scan ports.
+     - The clock tree stage's log (run d1: ``Crossings: 9 nets buffered
+       under mme_seq``) and ``make congestion`` (run d1: no gcell of the
+       south channel over 100% on any layer).
+   * - D3
+     - The smaller die holds one row of bump pads fewer: 7 rows instead of
+       8, 53 VDD and 52 VSS pads instead of 60 and 60, about 13% more
+       current each, so the top's drop rises toward its 2.25% share.
+     - medium
+     - A pad map made for the new floorplan (``make bump-sources``). The top
+       exceeded its share with the 1.6 um straps, so the M8 and M9 straps
+       were widened to 2.0 um, the deck's maximum; the pads stayed.
+     - Sign-off's ``ir`` at the top and ``scripts/ir_sum.py`` per rail, both
+       revisions: in run d1 the top dropped 2.18% on VDD and 2.10% on VSS
+       against 2.25%, 2.80% and 2.77% with the worst partition against 3%;
+       with 1.6 um straps (run d0) 2.39% and 2.26%, which failed.
+   * - D4
+     - ``make bump-sources`` wrote the pad map into the base top's sign-off
+       file only, and the read-sharing top's file kept release 1.1's 120
+       pads, 15 of them with source points off a die of 371.52 x 185.76 um.
+     - low
+     - The target writes both files and then runs ``make bump-compare``,
+       which fails unless both hold the same pads, all on the die.
+     - ``make bump-compare``, seen to fail with the new map written into
+       the base file only (225 pads differing) and to pass after ``make
+       bump-sources``; a step of ``make signoff``.
+   * - D5
+     - Both top limits allow 74,000 um2, so a build at release 1.1's outline
+       passes them.
+     - low
+     - The project's floorplan check holds the top to its derived outline
+       (375.84 x 187.92 um, 70,628 um2) and channel widths. The limits are
+       locked; they take the released outline as their die-area goal only
+       when the lock does.
+     - ``scripts/check_floorplan.tcl`` (``make targets``), seen to fail on
+       release 1.1's routed top (outline and 9 of 11 channels) and on run
+       f7 at c = 4.32 um, and to pass on run d1.

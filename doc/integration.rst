@@ -1,20 +1,23 @@
 Integration notes
 =================
 
-The design-memory engine is one hard macro, ``mme_top``, of 384.48 x
-192.24 um in ASAP7. It holds the sequencer partition, four bank partitions
-and 36 SRAM macros, and it is built for 900 MHz (SS, 0.63 V, 100 C). The
-chip places it eight times, once for each emulation processor cluster. This
-document tells you how to connect, clock, reset, power and time it. The
-ports and registers themselves are specified in *Interface of the
-design-memory engine*, which these notes do not repeat.
+The design-memory engine is one hard macro, ``mme_top``, of 375.84 x
+187.92 um (70,628 um2) in ASAP7. It holds the sequencer partition, four bank
+partitions and 36 SRAM macros, and it is built for 900 MHz (SS, 0.63 V,
+100 C). The chip places it eight times, once for each emulation processor
+cluster. This document tells you how to connect, clock, reset, power and
+time it. The ports and registers themselves are specified in *Interface of
+the design-memory engine*, which these notes do not repeat.
 
-The base revision is signed off by run r23, the clean ``make signoff`` of
-commit 1b920ee, whose top is its ECO variant ``eco``, and again by the
-release run r24, which rebuilt both revisions from a clean checkout with
-the same netlists and routing (release 1.0). Figures below name the run
-that gave them. Those of run r22 (commit 2d3c193) come from the
-previous clean build, whose pins, floorplan and grid were the same.
+Releases 1.0 and 1.1 built the top on 384.48 x 192.24 um (73,912 um2);
+the smaller outline comes after release 1.1 with the same partitions, pins
+and ports, and its figures below come from development run d1 (record *Top
+on the smaller outline*) until the release run of 2.0 renews them. Figures
+of the partitions, and those marked with an earlier run, come from the
+runs named there: run r23, the clean ``make signoff`` of commit 1b920ee, and
+the release runs r24 and r25, which rebuilt both revisions with the same
+partitions' netlists and routing. Those of run r22 (commit 2d3c193) come
+from an earlier clean build of the same partitions.
 
 Instance
 --------
@@ -247,8 +250,8 @@ M1 to M9 over the whole outline, so route no chip wire across the engine.
 Power
 -----
 
-The supply pins are the M9 straps of the top's grid. Each is 1.6 um wide
-and runs the full height of the macro. Each rail has 31 straps, 12.5 um
+The supply pins are the M9 straps of the top's grid. Each is 2.0 um wide
+and runs the full height of the macro. Each rail has 30 straps, 12.5 um
 apart, VSS from x = 5.0 um and VDD from x = 8.2 um (centres). The M8
 straps below them run east and west at the same pitch.
 
@@ -257,32 +260,38 @@ apart, and the two rails' arrays are offset by half a pitch, so the pads lie
 on a 25 um grid with the rails alternating:
 
 ================== ==========================================================
-Item               Value (floorplan of run r22, ``scripts/bump_sources.tcl``)
+Item               Value (floorplan of run d1, ``scripts/bump_sources.tcl``)
 ================== ==========================================================
 Pad                16 x 16 um on M9, over one or two straps of its rail
-Columns            15, centres from x = 17.25 um, 25 um apart
-Rows               8, centres from y = 8.62 um, 25 um apart
+Columns            15, centres from x = 12.9 um, 25 um apart
+Rows               7, centres from y = 18.96 um, 25 um apart
 Rails              VDD where column plus row is even, counted from 0 at the
                    lower left, and VSS where it is odd
-Pads for each rail 60
+Pads               53 VDD, 52 VSS (release 1.1: 8 rows, 60 of each)
 ================== ==========================================================
 
 Sign-off's static drop analysis places ideal sources on the straps under
-each pad (480 points a rail). In run r23 the engine drew 241.0 mW at TT in
-functional mode with the testbench's workload (``test=workload``), each
-partition counted with its own run's power. That is about 0.34 A at 0.7 V.
+each pad (424 points on VDD and 416 on VSS). In run d1 the engine drew 241.0
+mW at TT in functional mode with the testbench's workload
+(``test=workload``), each partition counted with its own run's power. That
+is about 0.34 A at 0.7 V.
 
 The specification allows 3% static drop per rail over the whole engine,
-shared as 0.75% inside each partition and 2.25% at the top. The figures of
-run r23:
+shared as 0.75% inside each partition and 2.25% at the top. The top's
+figures come from run d1, the partitions' from release run r25:
 
 ====== ======= ========== ======= ========================== ==============
 Rail   Top     Sequencer  Bank    Top and worst partition    Left of the 3%
                                   (``scripts/ir_sum.py``)
 ====== ======= ========== ======= ========================== ==============
-VDD    1.93%   0.62%      0.43%   2.56%                      0.44%
-VSS    1.73%   0.67%      0.45%   2.40%                      0.60%
+VDD    2.18%   0.62%      0.43%   2.80%                      0.20%
+VSS    2.10%   0.67%      0.45%   2.77%                      0.23%
 ====== ======= ========== ======= ========================== ==============
+
+On release 1.1's larger die, with eight rows of pads, the top dropped 1.93%
+and 1.73%. The smaller die holds one row fewer, and its M8 and M9 straps
+were widened from 1.6 to 2.0 um, the deck's maximum, to stay within the
+top's share.
 
 These figures count from the bump pads down. Drop ahead of the pads, in the
 bumps, the package and the chip's own grid, is not in them and must fit the

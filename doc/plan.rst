@@ -446,26 +446,109 @@ partitions' scan inputs are the same in the RTL and the layout. Clock gates (``m
 Floorplan
 ---------
 
-The die is 384.48 x 192.24 um, a 2:1 rectangle. It holds three columns.
+The die is 375.84 x 187.92 um (70,628 um2), a 2:1 rectangle. It holds three
+columns.
 
 .. code-block:: text
 
-   +------+-----------------+------+--------+------+-----------------+
-   |      |    u_bank0      |      |        |      |    u_bank1      |
-   | west | 146.016 x 90.72 | chan | u_seq  | chan |   (mirrored)    |
-   | chan +-----------------+ nel  | 57.456 | nel  +-----------------+
-   |      | channel 10.8 um |      |   x    |      | channel 10.8 um |
-   |      +-----------------+      | 181.44 |      +-----------------+
-   |      |    u_bank2      |      |        |      |    u_bank3      |
-   |11.664|                 |11.664|        |11.664|   (mirrored)    |
-   +------+-----------------+------+--------+------+-----------------+
-                                  south channel 10.8 um (streams)
+   +----+-----------------+------+--------+------+-----------------+
+   |    |    u_bank0      |      |        |      |    u_bank1      |
+   |west| 146.016 x 90.72 | chan | u_seq  | chan |   (mirrored)    |
+   |edge+-----------------+ nel  | 57.456 | nel  +-----------------+
+   |    | AXI | chan 6.48 |      |   x    |      | channel 6.48 um |
+   |    +-----------------+      | 181.44 |      +-----------------+
+   |    |    u_bank2      |      |        |      |    u_bank3      |
+   |4.32|                 |11.232|        | 10.8 |   (mirrored)    |
+   +----+-----------------+------+--------+------+-----------------+
+                                 south channel 6.48 um (streams)
 
-Widths: 11.664 (west channel) + 146.016 + 11.664 + 57.456 + 11.664 + 146.016
-= 384.48 um. Heights: 90.72 + 10.8 + 90.72 = 192.24 um for the banks, and
-181.44 + 10.8 = 192.24 um for the sequencer column. Every channel is under the
-12 um limit. All top cells sit in channels, and above the partitions the top
-routes only on M7.
+Deriving the outline
+~~~~~~~~~~~~~~~~~~~~
+
+The partitions fix the sizes. Two stacked banks are 181.44 um high, and so
+is the sequencer. With c the die's height beyond them, the channel between
+the north and south banks and the channel south of the sequencer are both c,
+the die is 181.44 + c high, and the 2:1 outline makes it 362.88 + 2c wide.
+The two banks and the sequencer take 2 x 146.016 + 57.456 = 349.488 um of
+that width, so the three upright channels (at the west edge, west of the
+sequencer and east of it) share 13.392 + 2c um. The east banks stand on the
+east edge. Every origin stays on the 0.432 x 2.16 um grid below.
+
+======== ================= ============================== ========== =========
+c (um)   Die (um)          Upright channels in all (um)   Area (um2) Saving
+======== ================= ============================== ========== =========
+10.8     384.48 x 192.24   34.992                         73,912     release 1.1
+6.48     375.84 x 187.92   26.352                         70,628     4.4%
+4.32     371.52 x 185.76   22.032                         69,014     6.6%
+======== ================= ============================== ========== =========
+
+The engine takes c = 6.48 um. c = 4.32 um did not route: the channel
+between the west banks, 4.32 um high, holds the AXI slave beside its
+ports on the west edge, and the slave's port nets and its own nets
+overflowed that channel's horizontal tracks, so that the global router sent
+them over the banks, where no track is free (5,866 and 9,284 overflowing
+edges after the tree, with the slave over the whole channel and over its
+first 75 um). Moved into the west edge channel instead, the slave's nets
+overflowed that 4.32 um column on every layer. The record *Top on the
+smaller outline* gives every trial. Every channel stays within the 12 um
+limit.
+
+Channels by what they carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The upright channels are sized from the nets that cross them, not equally.
+Every west pin of the sequencer lies in the lowest 83 um of its edge, below
+its SRAM stack, and bank 0 starts above the channel between the west banks.
+So the bank 0 side's broadcast nets (168), its return nets (128), the load
+port and control between the top's control and the sequencer (about 80),
+and the west crossings all pass the cut across the channel west of the
+sequencer at the top of bank 2 (y = 90.72 um); at the east twin the load
+port is absent. ``flow/scripts/channel_cuts.tcl`` (``make channel-cuts``)
+counts each net with a pin in the north quadrant of its side and a pin
+elsewhere, but not one below the line in the west edge channel, which
+joins the quadrant without passing the cut. It counts them against the
+M3, M5 and M7 tracks inside the channel less those under supply straps,
+each layer derated by its global-routing adjustment (0.25, 0.25 and
+0.10). The counts need a placed database, since the top's cells and ports
+stand nowhere at the floorplan; a net whose pin is not placed fails the
+script.
+
+======================= ======= ======= ======= ========= ================
+Split at c = 6.48 (um)  Cut     Nets    Tracks  Use       Database
+======================= ======= ======= ======= ========= ================
+4.32, 11.232, 10.8      west    402     530     75.8%     run d1, placed
+4.32, 11.232, 10.8      east    308     507     60.7%     run d1, placed
+======================= ======= ======= ======= ========= ================
+
+The split gives the west the load port's nets. At c = 4.32 um the split of
+4.32, 9.936 and 7.776 um left the west cut at 90.9% and the east at 84.3%
+(run f3, counted by the script's first form, which also counted nets that
+pass the west edge channel), but the global router's map of that placement overflowed M5 in 665 gcells
+of the channel east of the sequencer, from y = 40 to 160 um, where the
+east bank's nets run the channel's length; the cut counts only one height.
+A channel of 7.344 um west of the sequencer, the width of equal channels,
+puts 402 nets on the west cut's 337 tracks (119.4%, run q1). ``make congestion`` reads each channel's use by layer
+from the global router's map.
+
+The AXI slave and its reset synchronizer are steered into the first 75 um
+of the channel between the west banks, next to their pins, by a placement
+region that holds for global placement only (``flow/scripts/top_macros.tcl``,
+``flow/scripts/top_global_place_done.tcl``); release 1.1's slave stood in
+the west half of its channel in the same way. Placed freely, the slave
+spread down the channel west of the sequencer and added about 100 nets to
+the west cut. The detailed placer keeps a region's rows for its own group,
+which left 168 control and reset cells without a row in reach (DPL-0036)
+while the region stood. In run d1 the region's 324 um2 of rows hold 145.7
+um2 of cells (45%), 101.7 um2 of them the slave's; 33 of its 683 cells
+stand outside.
+
+Nothing crosses above the sequencer: it blocks M1 to M6 and M7 runs upright.
+The top's east-west nets (the partitions' reset, the clock to the east, the
+scan links between banks) stay buffered in the south channel
+(``CROSSING_BLOCK``), beside the stream, trace and scan ports.
+
+Grid and pins
+~~~~~~~~~~~~~
 
 Every origin and size is a multiple of 0.432 um in x and 2.16 um in y. These
 are the smallest steps that keep the partitions' rows and sites (0.054 x
@@ -473,13 +556,17 @@ are the smallest steps that keep the partitions' rows and sites (0.054 x
 partitions' pins are placed on M4 (east and west edges) and M5 (north and
 south edges).
 
-The west channel holds the AXI, clock, phase and reset pins and the AXI slave.
-The south channel holds the stream ports and carries the top's east-west
-wires. The banks' pins face the sequencer, so the east copies are mirrored.
-Each broadcast bit feeds the two banks of its side, so its net is a two-sink
-tree of about 12 + 101 = 113 um, and the return OR of a side is alike. At
-about 25 ps of wire delay, such a hop fits one cycle with the pin registers
-at both ends.
+The west edge channel holds the AXI, clock, phase and reset pins. The
+channel between the west banks holds the AXI slave. The south channel holds
+the stream ports and carries the top's east-west wires. The banks' pins face
+the sequencer, so the east copies are mirrored. Each broadcast bit feeds the
+two banks of its side, so its net is a two-sink tree of about 11 + 97 =
+108 um, and the return OR of a side is alike. At about 25 ps of wire delay,
+such a hop fits one cycle with the pin registers at both ends.
+
+The project's floorplan check (``scripts/check_floorplan.tcl``) holds the
+top to this outline (375.84 x 187.92 um, 70,628 um2) and to each channel's
+width within one 48 nm step; it fails on release 1.1's outline.
 
 Size
 ~~~~
@@ -549,7 +636,16 @@ limit of 3% per rail is shared as 0.75% inside each partition and 2.25% at
 the top, because the drops of the levels add. The SRAMs count 4 mW for each
 256x64 and 1 mW for each 64x28 when active. The top is fed through 16 um bump
 pads on M9 at a 50 um pitch for each rail, modelled as source points over each
-pad's footprint.
+pad's footprint. The pads lie on a 25 um grid with the rails alternating, and
+the die holds floor((H - 16) / 25) + 1 rows of them: 7 rows of 15 on the
+187.92 um die, 53 VDD and 52 VSS pads, against 8 rows and 60 of each on
+release 1.1's 192.24 um die, so each pad carries about 13% more current. With the
+1.6 um M8 and M9 straps of release 1.1, the top then dropped 2.39% on VDD
+and 2.26% on VSS against its 2.25% (run d0), so the straps are 2.0 um wide,
+the deck's maximum, at the same centres; run d1 dropped 2.18% and 2.10%.
+``make bump-sources`` writes the pad map from the top's floorplan into both
+tops' sign-off files and fails where their pad lists differ or a source
+point lies off the die.
 
 Inside the partitions, the SRAMs' supply pins are M4 rails across the
 macro, 96 nm wide, 55 of each supply on a 256x64 and 8 on a 64x28. The core

@@ -753,6 +753,38 @@ views come from the routed top.
 supply rail has no via to M5, or a level has no SRAM; it was seen to fail on
 run v1's bank before its grid stage (880 rails without a via).
 
+The top's floorplan check (``scripts/check_floorplan.tcl``) holds the top
+to the outline and channel widths that the plan derives. It was seen to
+fail on release 1.1's routed top (run r25): die 384.48 x 192.24 um against
+375.84 x 187.92 um, and 9 of 11 channels off their width, the west edge
+channel at 11.664 um against 4.32 um among them; and on trial f7's placement
+at c = 4.32 um of the record *Top on the smaller outline* (outline and 7
+channels off). It passes on run d1's routed top.
+
+``flow/scripts/channel_cuts.tcl`` counts the nets across the cut below
+each north bank against the upright tracks of the channel beside the
+sequencer and fails over 100%, or when a net has a pin that is not placed
+yet. It was seen to fail on trial f1 (504 nets on 464 tracks, 108.6%) and
+on trial q1 (443 nets on 337 tracks, 131.6%; both counted with the
+script's first form, which also counted nets that pass the west edge
+channel, and 402 nets, 119.4%, on q1 with the present form), and to stop
+on the top's floorplan database, whose ports and cells are not placed.
+
+``make congestion`` (``scripts/congestion_map.tcl`` and
+``scripts/congestion_channels.py``) fails when a gcell of a channel is over
+100% on any layer, or a table or channel is missing. It was seen to fail on
+trial q1's placement (722 gcells of M5 over in the channel west of the
+sequencer) and on trial f3's placement (665 gcells of M5 in the channel
+east of it), and to pass on release 1.1's placed top and on run d1's
+global route.
+
+``make bump-sources`` writes the pad map into both tops' sign-off files
+and then runs ``make bump-compare``, which fails unless both files hold
+the same pads and every source point lies on the die. It was seen to fail
+with the new pad map written into the base top's file only, as the target
+wrote it before (53 and 52 pads against release 1.1's 60 and 60, 225 pads
+differing, 15 of the old pads with points off the new die).
+
 Run s2 ran the read-sharing revision's checks on run r23's build:
 sign-off's gate-level simulation passed 12 of 12 runs on the patched
 sequencer's routed netlist and 24 of 24 on the read-sharing top, and its
@@ -765,5 +797,7 @@ RTL, model and bench.
 Not yet run
 -----------
 
-The release run: both revisions from one clean checkout with
-``signoff run --release`` on every level.
+The release run of 2.0: both revisions on the smaller outline from one
+clean checkout with ``signoff run --release`` on every level, the
+partitions built again. Run d1 built only the two tops, on release run
+r25's partition files.

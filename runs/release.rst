@@ -194,3 +194,21 @@ read-sharing one (manifests included, not committed), with the arc report:
 and the same at the fast and typical corners and for the read-sharing
 revision. ``runs/signoff.csv`` holds the figures of runs r23 and s2, which
 r25's record check found within bounds; it was not renewed.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at commit c0327ac. Later RTL changes need a reason from a
+report, a review finding or a failing test. Since then two changes have been
+made, and the read-sharing revision's RTL is a patch (``eco/rtl.patch``):
+
+- Commit a29477f (top): The top chains the partitions' scan segments, with
+  lockup latches between banks. Reason: The routed top's equivalence and RTL
+  checks found 16 partition scan inputs wired otherwise than in the RTL.
+- Commit 0d68137 (sequencer): The stop lands at the end of the pass being
+  issued: the issue stage decides it, lane 1 waits beside a stopping last
+  entry, and the operations fetched beyond the pass are discarded. Reason:
+  Design review case S3: the stop landed at the fetch's next wrap, several
+  passes after the issuing pass for short programs, so the cluster had to
+  supply operands for emulation cycles that it might never compute.
+

@@ -93,6 +93,62 @@ if { $level == "mme_top" } {
   report utilization [expr { $utilization >= $low && $utilization <= 57.0 }] "$figures, target 56, $low to 57 [expr { $has_tree ? {with} : {before} }] the clock tree"
 }
 
+# Check the top's outline and channels
+# The plan's section on the top's floorplan derives them: a die of 375.84 x
+# 187.92 um (c = 6.48 um, 70,628 um2), 4.32 um at the west edge, 11.232 um
+# west of the sequencer and 10.8 um east of it, and 6.48 um between the
+# north and south banks and south of the sequencer. Each channel may lie up to one
+# step of place_macro's 48 nm grid off its width.
+if { $level == "mme_top" } {
+  set die [$block getDieArea]
+  set die_width [microns [expr { [$die xMax] - [$die xMin] }]]
+  set die_height [microns [expr { [$die yMax] - [$die yMin] }]]
+  set die_area [expr { $die_width * $die_height }]
+  report outline [expr { abs($die_width - 375.84) < 1e-3 && abs($die_height - 187.92) < 1e-3 && $die_area <= 70628.0 + 1.0 }] \
+    [format "die %.3f x %.3f um, %.0f um2; 375.84 x 187.92 um, 70,628 um2 wanted" $die_width $die_height $die_area]
+  set partition_boxes [dict create]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    dict set partition_boxes [$inst getName] [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  set names {u_bank0 u_bank1 u_bank2 u_bank3 u_seq}
+  set missing [list]
+  foreach partition $names {
+    if { ![dict exists $partition_boxes $partition] } {
+      lappend missing $partition
+    }
+  }
+  if { [llength $missing] > 0 } {
+    report channels 0 "partitions not found: $missing"
+  } else {
+    foreach partition $names {
+      lassign [dict get $partition_boxes $partition] x0($partition) y0($partition) x1($partition) y1($partition)
+    }
+    set widths [list \
+      "west edge" [expr { $x0(u_bank0) - [microns [$die xMin]] }] 4.32 \
+      "west edge, south" [expr { $x0(u_bank2) - [microns [$die xMin]] }] 4.32 \
+      "west of u_seq" [expr { $x0(u_seq) - $x1(u_bank0) }] 11.232 \
+      "west of u_seq, south" [expr { $x0(u_seq) - $x1(u_bank2) }] 11.232 \
+      "east of u_seq" [expr { $x0(u_bank1) - $x1(u_seq) }] 10.8 \
+      "east of u_seq, south" [expr { $x0(u_bank3) - $x1(u_seq) }] 10.8 \
+      "east edge" [expr { [microns [$die xMax]] - $x1(u_bank1) }] 0.0 \
+      "between west banks" [expr { $y0(u_bank0) - $y1(u_bank2) }] 6.48 \
+      "between east banks" [expr { $y0(u_bank1) - $y1(u_bank3) }] 6.48 \
+      "south of u_seq" [expr { $y0(u_seq) - [microns [$die yMin]] }] 6.48 \
+      "north of u_seq" [expr { [microns [$die yMax]] - $y1(u_seq) }] 0.0]
+    set off [list]
+    set measured [list]
+    foreach {channel width wanted} $widths {
+      lappend measured [format "%s %.3f" $channel $width]
+      if { abs($width - $wanted) > 0.048 + 1e-6 } {
+        lappend off [format "%s %.3f um, %.3f wanted" $channel $width $wanted]
+      }
+    }
+    report channels [expr { [llength $off] == 0 }] "[expr { [llength $widths] / 3 }] channels, [llength $off] off their width [lrange $off 0 3]"
+    puts "check_floorplan:                    [join $measured {, }]"
+  }
+}
+
 # Check the keep-out around each macro
 # No row and no standard cell may lie within the flow's halo of a macro.
 set halo_x [expr { [info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 0 }]
@@ -141,10 +197,10 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] != "SIGNAL" && [$bterm getSigType] != "CLOCK" } {
     continue
   }
-  set name [$bterm getName]
+  set port [$bterm getName]
   set wanted ""
   foreach {pattern side} $sides {
-    if { [string match $pattern $name] } {
+    if { [string match $pattern $port] } {
       set wanted $side
       break
     }
@@ -160,7 +216,7 @@ foreach bterm [$block getBTerms] {
   if { [$box yMax] >= [$die yMax] - $tolerance } { lappend edges north }
   incr checked
   if { $wanted ni $edges } {
-    lappend misplaced "$name ([join $edges /], not $wanted)"
+    lappend misplaced "$port ([join $edges /], not $wanted)"
   }
 }
 report pin-sides [expr { $checked > 0 && [llength $misplaced] == 0 }] "$checked ports checked, [llength $misplaced] on the wrong edge [lrange $misplaced 0 4]"
@@ -191,7 +247,7 @@ set wrong [list]
 foreach inst $macros {
   set side [pin_side $inst]
   set box [$inst getBBox]
-  set name "[$inst getName] [$inst getOrient]"
+  set label "[$inst getName] [$inst getOrient]"
   switch $level {
     mme_bank {
       set partner ""
@@ -208,7 +264,7 @@ foreach inst $macros {
         }
       }
       if { $partner == "" || [pin_side $partner] == $side } {
-        lappend wrong "$name faces $side without a partner facing back"
+        lappend wrong "$label faces $side without a partner facing back"
       }
     }
     mme_seq {
@@ -216,7 +272,7 @@ foreach inst $macros {
       set east_room [expr { [$core xMax] - [$box xMax] }]
       set inward [expr { $west_room < $east_room ? "east" : "west" }]
       if { $side != $inward } {
-        lappend wrong "$name faces $side, the core lies $inward"
+        lappend wrong "$label faces $side, the core lies $inward"
       }
     }
     mme_top {
@@ -227,7 +283,7 @@ foreach inst $macros {
       set sequencer_x [expr { ([[$sequencer getBBox] xMin] + [[$sequencer getBBox] xMax]) / 2.0 }]
       set toward [expr { $sequencer_x > [$box xMax] ? "east" : "west" }]
       if { $side != $toward } {
-        lappend wrong "$name faces $side, u_seq lies $toward"
+        lappend wrong "$label faces $side, u_seq lies $toward"
       }
     }
   }

@@ -272,5 +272,56 @@ if {![dict size $hops]} {
   progress "no partition instances at this level, so no routed hop is timed"
 }
 
+# Paths through the partitions' budgeted inputs
+# The partitions are signed off against input budgets: a minimum of 100 ps
+# on every partition's rst_n, and -20 ps of hold on the sequencer's
+# rd_ready and on the scan inputs. Flat, the worst path through each group
+# of pins shows what the top leaves the partitions at these inputs. The
+# functional mode must time rd_ready and rst_n, and the shift mode the scan
+# inputs; a group with no timed path there fails, and elsewhere it is
+# reported as none.
+set budget_groups [dict create rd_ready {} rst_n {} scan_in {}]
+dict for {instance level} $partitions {
+  foreach pin [get_pins -quiet -of_objects [get_cells $instance] -filter "direction == input"] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port eq "rd_ready" && $level eq "mme_seq"} {
+      dict lappend budget_groups rd_ready $pin
+    } elseif {$port eq "rst_n"} {
+      dict lappend budget_groups rst_n $pin
+    } elseif {[string match {scan_in*} $port]} {
+      dict lappend budget_groups scan_in $pin
+    }
+  }
+}
+set required [expr {$mode eq "shift" ? {scan_in} : {rd_ready rst_n}}]
+dict for {group pins} $budget_groups {
+  if {![dict size $partitions]} {
+    break
+  }
+  if {![llength $pins]} {
+    fail "no partition pin of the group $group"
+    continue
+  }
+  foreach {check side} {setup max hold min} {
+    set path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $path]} {
+      dict set figures budget_$group\_$check\_ps none
+      if {$group in $required} {
+        fail "no timed $check path through the partitions' $group pins"
+      } else {
+        progress "no timed $check path through the partitions' $group pins in mode $mode"
+      }
+      continue
+    }
+    set slack [get_property [lindex $path 0] slack]
+    dict set figures budget_$group\_$check\_ps [format %.1f $slack]
+    progress [format "through the partitions' %s pins (%d), %s slack %.1f ps at %s" $group [llength $pins] $check $slack \
+      [get_full_name [get_property [lindex $path 0] endpoint]]]
+    if {$slack < 0} {
+      fail [format "%s through the partitions' %s pins, slack %.1f ps" $check $group $slack]
+    }
+  }
+}
+
 progress "report in $report"
 finish

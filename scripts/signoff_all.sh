@@ -50,6 +50,9 @@ base_scripts() {
   step "flat timing" make flat-timing
   step "read latency" make latency
   step "IR drop summed over the levels" python3 scripts/ir_sum.py
+  step "both tops' pad maps agree and lie on the die" make bump-compare
+  step "nets across the cuts beside the sequencer" make channel-cuts
+  step "global-route use of the top's channels" make congestion
 }
 base_scripts &
 step "read-sharing top built and signed off" make signoff-mme_top_eco

@@ -33,8 +33,8 @@ export FAST_LIB_FILES = $(call ungated_libs,$(BC_NLDM_LIB_FILES)) $(MACRO_FAST_L
 export TYPICAL_LIB_FILES = $(call ungated_libs,$(TC_NLDM_LIB_FILES)) $(MACRO_TYPICAL_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 384.48 192.24
-export CORE_AREA = 0 0 384.48 192.24
+export DIE_AREA = 0 0 375.84 187.92
+export CORE_AREA = 0 0 375.84 187.92
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -55,6 +55,8 @@ export VIEW_GATED_CLOCKS = axi_clk
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+# The AXI slave's region steers global placement only
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place_done.tcl
 
 # Clock tree
 # The partitions' registers see the clock about 360 ps (slow corner) after

@@ -25,18 +25,39 @@ proc snap_down { value } {
 }
 
 # Size the channels
-# The west edge channel and the channels beside the sequencer are 11.664 um,
-# the south channel and the one between north and south banks 10.8 um, so
-# that every partition origin stays on the 0.432 x 2.16 um grid that keeps
-# rows, sites and M4 and M5 pin tracks aligned.
-set channel_x 11.664
-set channel_y 10.8
+# The outline and the channels are derived in the plan's section on the
+# top's floorplan. With c the die's height beyond two stacked banks, the
+# channel between the north and south banks and the one south of the
+# sequencer are c, and the three upright channels share 13.392 + 2c um by
+# what crosses them. At c = 4.32 um the channel between the west banks could
+# not hold the AXI slave beside its ports: its nets overflowed the channel's
+# horizontal tracks and the global router sent them over the banks (record
+# *Top on the smaller outline*). The engine therefore takes c = 6.48 um, a
+# die of 375.84 x 187.92 um, with 4.32 um at the west edge (ports only),
+# 11.232 um west of the sequencer, where the load port joins the bank 0
+# side's nets at the cut below bank 0, and 10.8 um east of it. Every
+# partition origin stays on the 0.432 x 2.16 um grid that keeps rows, sites
+# and M4 and M5 pin tracks aligned. A trial may give the three upright
+# widths in TOP_UPRIGHT_CHANNELS and c in TOP_CHANNEL_C; the floorplan check
+# then fails on them.
+set channel_west_edge 4.32
+set channel_west 11.232
+set channel_east 10.8
+if { [info exists ::env(TOP_UPRIGHT_CHANNELS)] } {
+  lassign $::env(TOP_UPRIGHT_CHANNELS) channel_west_edge channel_west channel_east
+  puts "Top floorplan: trial channels $channel_west_edge $channel_west $channel_east um"
+}
+set channel_y 6.48
+if { [info exists ::env(TOP_CHANNEL_C)] } {
+  set channel_y $::env(TOP_CHANNEL_C)
+  puts "Top floorplan: trial c $channel_y um"
+}
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set sequencer_height [ord::dbu_to_microns [[[$block findInst $sequencer] getMaster] getHeight]]
-set west_column $channel_x
-set sequencer_left [snap_down [expr { $west_column + $bank_width + $channel_x }]]
+set west_column $channel_west_edge
+set sequencer_left [snap_down [expr { $west_column + $bank_width + $channel_west }]]
 set north_row [snap_down [expr { $bank_height + $channel_y }]]
 set channel 12.0
 
@@ -60,7 +81,7 @@ set sequencer_bottom $channel_y
 place_macro -macro_name $sequencer -location [list $sequencer_left $sequencer_bottom] -orientation R0
 
 # Place banks 1 and 3 on the east, mirrored to face the sequencer
-set east_column [expr { [edge $sequencer xMax] + $channel_x }]
+set east_column [expr { [edge $sequencer xMax] + $channel_east }]
 foreach index {1 3} {
   set y [expr { $index < 2 ? $north_row : 0.0 }]
   place_macro -macro_name [lindex $banks $index] -location [list $east_column $y] -orientation MY
@@ -86,6 +107,56 @@ foreach width $channels {
 if { [edge [lindex $banks 1] xMax] > $core_right || [edge [lindex $banks 0] yMax] > $core_top } {
   error "Top floorplan: the partitions do not fit in the core"
 }
+
+# Keep the AXI slave at its pins, in the channel between the west banks
+# Its ports are on the west edge. Placed freely, on the first placement of
+# the smaller outline, it spread from the channel between the west banks
+# down the channel west of the sequencer to 50 um above the die's south
+# edge, and its nets and the control's added about 100 to the nets that
+# cross the cut below bank 0. The region takes the first 75 um of the
+# channel between the west banks from the banks' west edge, about 320 um2
+# of rows for the slave's 104 um2, as release 1.1's slave stood in the west
+# half of its channel. An L that also took 60 um of the west edge channel
+# overflowed that 4.32 um column on every layer at placement. Other cells
+# may stand in the region too. A trial may give the region's length along
+# the channel and its half height in the west edge channel (0 for none) in
+# TOP_AXI_REGION.
+set region_half_height 0.0
+set region_length 75.0
+if { [info exists ::env(TOP_AXI_REGION)] } {
+  lassign $::env(TOP_AXI_REGION) region_length region_half_height
+  puts "Top floorplan: trial AXI slave region $region_length um along the channel, $region_half_height um half height at the edge"
+}
+set axi_region [odb::dbRegion_create $block axi_slave]
+$axi_region setRegionType INCLUSIVE
+set south_west [[$block findInst [lindex $banks 2]] getBBox]
+set north_west [[$block findInst [lindex $banks 0]] getBBox]
+set die_west [[$block getDieArea] xMin]
+set middle [expr { ([$south_west yMax] + [$north_west yMin]) / 2 }]
+set boxes [list [list [$north_west xMin] [$south_west yMax] \
+  [expr { [$north_west xMin] + [ord::microns_to_dbu $region_length] }] [$north_west yMin]]]
+if { $region_half_height > 0 } {
+  lappend boxes [list $die_west [expr { $middle - [ord::microns_to_dbu $region_half_height] }] \
+    [$north_west xMin] [expr { $middle + [ord::microns_to_dbu $region_half_height] }]]
+}
+foreach box $boxes {
+  odb::dbBox_create $axi_region {*}$box
+}
+set axi_group [odb::dbGroup_create $axi_region axi_slave]
+set fenced 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_axi_(slave|reset)/} [$inst getName]] } {
+    $axi_group addInst $inst
+    incr fenced
+  }
+}
+if { $fenced == 0 } {
+  error "Top floorplan: no cell of the AXI slave found"
+}
+foreach box $boxes {
+  puts [format "Top floorplan: AXI slave region box %.3f %.3f %.3f %.3f" {*}[lmap value $box { ord::dbu_to_microns $value }]]
+}
+puts "Top floorplan: $fenced cells of the AXI slave and its reset in the region"
 
 # Remove the rows on the die's south and north edges
 # The core equals the die here, so those rows' outer rails would lie half

@@ -13,12 +13,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# M8 and M9 straps are 1.6 um wide, under the deck's 2 um maximum. At a pitch
-# of 25 um the top dropped 2.60% against its 2.25% share (run r13); at 12.5 um
-# each rail has twice the metal, and each 16 um bump pad covers one or two
-# straps of its rail.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+# M8 and M9 straps are 2.0 um wide, the deck's maximum. At a pitch of 25 um
+# the top dropped 2.60% against its 2.25% share (run r13); at 12.5 um each
+# rail has twice the metal, and each 16 um bump pad covers one or two straps
+# of its rail. On the smaller outline the die holds one row of pads fewer,
+# and with 1.6 um straps run d1 dropped 2.39% on VDD and 2.26% on VSS; the
+# straps were widened to 2.0 um, their centres kept.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

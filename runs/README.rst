@@ -207,10 +207,31 @@ r25   e498946   all five  signoff,   as r24    0         as r24   0        0    
 x1    r25's     mme_seq   ECO area,  n/a       n/a       n/a      n/a      n/a   n/a        Utilization of the
                           margin                                                            read-sharing sequencer
                           mode                                                              (57.22%, not routed)
+f1    trials    mme_top   placed     n/a       n/a       n/a      n/a      n/a   n/a        Top on the smaller
+      (record)                                                                              outline (c = 4.32 um,
+                                                                                            AXI slave free)
+f2              mme_top   placement, n/a       n/a       n/a      n/a      n/a   n/a        Top on the smaller
+                          stopped                                                           outline (region kept)
+f3              mme_top   global     n/a       n/a       n/a      5,866    n/a   n/a        Top on the smaller
+                          route,                                                            outline
+                          stopped
+q1              mme_top   placed     n/a       n/a       n/a      n/a      n/a   n/a        Top on the smaller
+                                                                                            outline (7.344 um)
+f4-f6           mme_top   global     n/a       n/a       n/a      n/a      n/a   n/a        Top on the smaller
+                          route,                                                            outline (L region)
+                          stopped
+f7              mme_top   global     n/a       n/a       n/a      9,284    n/a   n/a        Top on the smaller
+                          route,                                                            outline
+                          stopped
+d0              mme_top   partial    n/a       n/a       n/a      0        n/a   n/a        Top on the smaller
+                          signoff                                                           outline (IR over,
+                                                                                            stopped)
+d1    3667cd3   both tops signoff    +32.6     0         +7.5     0        0     304        Top on the smaller
+                                                                                            outline
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run u3's second row gives its final stage's own setup at SS and hold at FF, not sign-off's. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4, u5 and t6's ECO row are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4, u5, d1 and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
 the router's markers (the DRC deck passed on runs r7, r9, r21, r22, r23 and r24). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and

@@ -141,8 +141,10 @@ entries 0 to 2. The revision went through the same review.
        operations 5 to 7 to memory 0.
      - high
      - The head register has no reset, like the program SRAMs, and the
-       specification says so. Scan shift changes it, so a scan test is
-       followed by a program load.
+       specification says so. A scan test writes the program, descriptor and
+       sub-bank SRAMs at random and changes the head register, so it is
+       followed by loads of the descriptors, the program and LENGTH, and
+       every user memory is unknown after it.
      - ``test=core_reset`` (restart without reload at LENGTH 5, 2 and 3).
    * - V2
      - The size table rested on the sequencer's placement at OPQ_DEPTH 16

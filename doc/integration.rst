@@ -170,8 +170,9 @@ in *Interface of the design-memory engine*, section Resets.
 
 At power-up, run ``clk`` and ``axi_phase`` with both resets low, release
 them, then load the descriptors, the program and LENGTH over AXI4-Lite before
-the first start. Scan shift changes the program's head register, so load the
-program again after a scan test.
+the first start. A scan test writes the program, descriptor and sub-bank SRAMs
+at random and changes the head register, so after it load the descriptors,
+the program and LENGTH again, and treat every user memory as unknown.
 
 Start and stop
 --------------

@@ -220,8 +220,9 @@ when both reached the output stage in the same cycle; a beat is never held
 back to wait for a second read. Slot 1 of a one-read beat is all zeros.
 
 The end-of-cycle flag of a slot is bit 10 of its read's program entry. The
-compiler sets that bit on the last read of the program, so the flag marks the
-last read beat of each emulation cycle. Only a read carries the flag. A
+compiler sets that bit on the last read of the program. The flag belongs to
+its slot. Slot 1 of the beat whose slot 0 carries the flag can hold the first
+read of the next emulation cycle. Only a read carries the flag. A
 program without reads sends no read beats, and the cluster must not wait for
 the flag then.
 
@@ -255,17 +256,23 @@ Address      Name            Access Function
 - LENGTH, PROGRAM and DESC accept writes, and PROGRAM and DESC accept reads,
   only while the engine is stopped. Otherwise the access answers SLVERR and
   changes nothing.
-- A LENGTH write of 0 or above 1,024 answers SLVERR and changes nothing.
+- A LENGTH write whose bits [10:0], merged under the strobes with the current
+  value, are 0 or above 1,024 answers SLVERR and changes nothing. Bits [31:11]
+  are ignored.
 - Writes to STATUS are ignored and answer OKAY.
-- Any other address answers DECERR; a read returns zero.
+- Any other address answers DECERR.
+- A read answered SLVERR or DECERR returns zero.
 
 Access timing
 ~~~~~~~~~~~~~
 
-The slave accepts one write and one read at a time. ``awready`` and ``wready``
-are high while no write is held, and ``arready`` while no read is held. A write
-executes once its address and data are both held; a read executes once its
-address is held. When both are pending, the write executes first.
+The slave accepts one write and one read at a time. ``awready`` is 0 from the
+transfer of a write's address, and ``wready`` from the transfer of its data,
+until the write's response is taken. ``arready`` is 0 from the transfer of a
+read's address until its response is taken. A write executes once its address
+and data are both held; a read executes once its address is held. At most one
+access executes at an edge. When a write and a read are both pending, the
+write executes, and the read executes at a later edge.
 
 Execution is counted in ``axi_clk`` edges. An access executes at the first
 edge at which it was already held (address and data for a write) before the
@@ -295,7 +302,7 @@ RUN is. A start and this wrap are the only ways in which the fetch goes back
 to entry 0. From cycle S the fetch reads under its normal rule
 (*Design-memory engine specification*, section Fetch), so its first group is
 read in cycle S, and without stalls operation 0 issues in cycle S+4 and shows
-on ``trc_issue`` in cycle S+5.
+on ``trc_issue`` in cycle S+5. BUSY is 1 from cycle S+1.
 
 The stop is decided at issue. A pass ends with the operation of entry L-1. In
 each cycle C in which the issue stage issues that operation, it looks at RUN.
@@ -388,8 +395,10 @@ AXI readys can be 1                          From the first ``axi_clk`` edge
 Between cycle n+5 and the first reset edge the sequencer goes on working. It
 issues operations with the operands that it holds, and read beats can still be
 taken from the read stream. What has not left the engine by the first reset
-edge is lost. ``rd_valid`` and ``trc_issue`` are 0 from cycle n+13 until the
-first normal edge. ``rst_n`` must be low for at least two cycles.
+edge is lost. User memories keep their contents, except the bytes of writes
+issued from cycle n+8 to the first reset edge, which are unknown. ``rd_valid``
+and ``trc_issue`` are 0 from cycle n+13 until the first normal edge. ``rst_n``
+must be low for at least two cycles.
 
 An AXI access that executes at or before the edge at which the AXI readys fall
 completes in the core before the first reset edge, and is answered OKAY, with

@@ -66,8 +66,7 @@ e/2, half e mod 2, of SRAM (e/2) mod 2 at row e/4. Entries 0 to 2 are also
 held in the head register, which the load port writes together with the
 SRAM. A wrap never fills more than three entries, so entry 3 is not held.
 The head register has no reset, like the program SRAMs, so a core reset
-leaves the two consistent. Scan shift changes it, so the program must be
-loaded again after a scan test.
+leaves the two consistent.
 
 The fetch pointer P counts entries within the program, 0 to LENGTH-1 (L). In
 each cycle in which the fetch is active and::
@@ -442,6 +441,12 @@ appends the top's own two segments to the shortest chains, so the
 partitions' scan inputs are the same in the RTL and the layout. Clock gates (``mme_icg``, the kit's ICG) are opened by
 ``test_mode`` through their test enable. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and ``clk`` runs at 100 MHz.
+
+The SRAM wrappers pass ``clk``, ``ce`` and ``we`` to the macros ungated, and
+the flops that drive the enables carry chain data in shift and capture. A scan
+test writes the program, descriptor and sub-bank SRAMs at random and changes
+the head register, so after it load the descriptors, the program and LENGTH
+again, and treat every user memory as unknown.
 
 Floorplan
 ---------

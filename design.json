@@ -45,7 +45,7 @@
       "+test=xcheck",
       "+test=dependent",
       "+test=programs",
-      "+test=reset_access"
+      "+test=reset_access,reset_write"
     ]
   },
   "spec": "doc/plan.rst",

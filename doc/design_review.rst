@@ -265,9 +265,11 @@ the RTL before and after its fix. Case S6 was found while S3 was fixed.
      - An access that executes at or before the edge at which the readys
        fall completes and is answered OKAY at its normal time. The core
        enters reset at the end of cycle n+12, after the latest answer at
-       edge n+11, and the slave takes that answer during the hold. An access
+       edge n+11, and the slave takes that answer during the hold. A read
        accepted and not executed executes at the first ``axi_clk`` edge after
-       the readys rise, and is answered from there.
+       the readys rise, and is answered from there. A write of which a part
+       was taken and that has not executed is answered SLVERR after the reset
+       and changes nothing.
      - ``test=reset_access`` (reset swept over 12 cycles around a PROGRAM
        write and a PROGRAM read; exact answer time for each case, read-back
        after the reset, 300-cycle time-out on BVALID and RVALID). It failed

@@ -150,7 +150,11 @@ Reset          Least low time    Effect
 ``rst_n``      2 core cycles     Clears the sequencer, the banks, CTRL (RUN = 0) and
                                  LENGTH (1,024). Queued operands, operations and reads
                                  are lost. The program and descriptor memories keep
-                                 their contents. The AXI readys are low throughout.
+                                 their contents. The AXI readys are low throughout. A
+                                 write that the slave took before they fell and had not
+                                 executed is answered SLVERR after the reset and changes
+                                 nothing, so start the engine with a RUN = 1 write made
+                                 after the reset.
 ``axi_rst_n``  2 AXI cycles      Clears the AXI slave. Accepted transactions that were
                                  not answered are dropped. The streams and the sequencer
                                  keep running.

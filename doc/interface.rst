@@ -356,8 +356,11 @@ rst_n (core)      Clears the sequencer, the bank partitions, CTRL (RUN = 0)
                   contents. ``rd_valid`` is low. The AXI readys are low,
                   because every register target is in the core domain. An AXI
                   access that executed before the readys fell completes and is
-                  answered normally. One that was accepted and has not
-                  executed is executed and answered after the reset ends.
+                  answered normally. A read that was accepted and has not
+                  executed is executed and answered after the reset ends. A
+                  write of which a part was taken and that has not executed
+                  is answered SLVERR after the reset ends and changes
+                  nothing.
 axi_rst_n (AXI)   Clears the AXI slave. Accepted transactions that were not
                   answered are dropped. The streams and the sequencer keep
                   running, and a load-port access in progress completes.
@@ -403,10 +406,16 @@ must be low for at least two cycles.
 An AXI access that executes at or before the edge at which the AXI readys fall
 completes in the core before the first reset edge, and is answered OKAY, with
 its read data for a read, at its normal time (see Access timing). An access
-that was accepted and has not executed by that edge waits. It executes at the
-first ``axi_clk`` edge after the readys rise again, and is answered from there
-at its normal time. A response that was raised before or during the core reset
-stays valid until the master takes it.
+that was accepted and has not executed by that edge waits. A read executes at
+the first ``axi_clk`` edge after the readys rise again, or at the next edge if
+a write held through the reset is answered at that one, and is answered from
+there at its normal time. A write of which the address or the data was taken
+by that edge does not execute, whatever its address: it is answered SLVERR and
+changes nothing, at the first ``axi_clk`` edge after the readys rise again, or
+one AXI cycle after its other part is taken if that part is taken after the
+reset. So after a core reset the engine stays stopped until a write of RUN = 1
+that the slave takes after the reset. A response that was raised before or
+during the core reset stays valid until the master takes it.
 
 AXI reset
 ~~~~~~~~~
@@ -473,9 +482,9 @@ LENGTH while not stopped
 Core reset after an AXI access    The access completes and is answered
 executed                          normally, before the core logic enters
                                   reset.
-Core reset after an AXI access    The access executes and is answered after
-was accepted and before it        the reset ends.
-executed
+Core reset after an AXI access    A read executes and is answered after the
+was accepted and before it        reset ends. A write is answered SLVERR
+executed                          after the reset ends and changes nothing.
 Stop and start with operands of   The operands stay queued and go to the
 a later pass accepted             first operations after the start.
 RUN cleared and set again before  The stop is cancelled. The engine goes on

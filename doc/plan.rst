@@ -411,6 +411,13 @@ edge at the end of cycle n+12 leaves two cycles of margin. The slave takes the
 answer even while it sees hold, since the completion would otherwise be
 cleared by the reset of ``mme_control`` before hold falls.
 
+A write that the slave holds in part or whole, not yet executed, at an edge at
+which it sees hold is marked cancelled. When hold falls it executes without
+effect and is answered SLVERR. The core registers and LENGTH have been reset
+behind it, so a RUN = 1 write executed after the reset would start a pass of
+1,024 entries that software never loaded. A held read executes after the
+reset as usual, since it changes nothing.
+
 AXI reset: ``axi_rst_n`` passes the two-flop synchronizer on ``axi_clk`` and
 one more register in ``mme_axi_reset``, whose output is the slave's reset. A
 second register follows the reset. The register that blocks the readys is set

@@ -22,6 +22,19 @@ The testbench (``tb/``) drives only the top's ports. The reference model
 - that every AXI output changes only at an ``axi_clk`` edge of the bench's
   own AXI master.
 
+The model decides whether a core reset cancels an AXI write, from the
+``axi_clk`` edges that took the write's address and its data, the edge that
+answered the access before it, and the edge at which the readys fell. A write
+can execute one AXI cycle after its last part is taken, and no earlier than
+one AXI cycle after that answer. A write of which a part was taken by the
+edge at which the readys fell, and that could not execute by then, must be
+answered SLVERR, and the bench applies nothing of it. Every other write is
+taken as executed. One to CTRL or STATUS must then be answered OKAY, one
+outside the register map DECERR, and the bench applies it to its register
+images when it is answered OKAY. Whether a PROGRAM, DESC or LENGTH write is
+refused because the engine is not stopped is checked by the tests that make
+such writes.
+
 The AXI master takes its clock from ``axi_phase`` by the rule of the
 interface: a phase high in cycle n gives an edge at the end of cycle n+1. It
 launches and samples only at those edges, and never looks at the engine's
@@ -106,13 +119,49 @@ Run                           Covers
                               entry 0, as described below.
 ``test=reset_access``         Core reset swept over 12 cycles around a
                               PROGRAM write, then a PROGRAM read, while
-                              stopped. Each access must be answered OKAY at
-                              the time that the interface gives for it
+                              stopped. Each access must be answered at the
+                              time that the interface gives for it
                               (executed as the readys fall, executed before,
-                              held through the reset, or accepted after it),
-                              and the entry is read back after the reset. An
-                              answer missing for 300 cycles fails the run.
+                              held through the reset, or accepted after it).
+                              Every answer is OKAY but that of a write held
+                              through the reset, which is cancelled: it must
+                              be answered SLVERR at the first ``axi_clk``
+                              edge after the readys rise again. The entry is
+                              loaded before the access and read back after
+                              the reset, and a cancelled write must leave it
+                              as it was. An answer missing for 300 cycles
+                              fails the run.
+``test=reset_write`` (after   A CTRL write of RUN = 1 around a core reset of
+``test=reset_access``)        two cycles, with the engine stopped, program
+                              entries 0 to 3 and LENGTH = 4 loaded and no
+                              operands. The reset is swept over 12 cycles
+                              around a write whose address and data are
+                              taken together. Then a PROGRAM read is
+                              followed at once by the write, with the reset
+                              from the cycle after the read is taken, so
+                              that the read executes and the write waits for
+                              its answer. Then the address is taken at the
+                              edge at which the readys fall, or two or four
+                              cycles before it, and the data is offered 4 or
+                              10 AXI cycles after the address and taken
+                              after the reset. One more write has its data
+                              taken at that edge and its address offered 10
+                              AXI cycles later.
+                              Each write must be answered as the interface
+                              gives it, response and edge. After the reset
+                              ``trc_issue`` must stay 00 for 100 cycles and
+                              CTRL and STATUS must read 0, unless the write
+                              was taken after the reset. Such a write must
+                              start the engine over LENGTH's reset value of
+                              1,024, which is stopped at the end of its first
+                              pass. The run prints the cases of each outcome
+                              class and fails if one is missing.
 ============================= ===============================================
+
+Sign-off allows twelve runs, so ``test=reset_write`` runs after
+``test=reset_access`` in the run ``test=reset_access,reset_write``. The bench
+runs every test that ``+test`` names, separated by commas, in turn, and you
+can run either alone.
 
 Every stop that the bench makes is checked at the ports. From ``bvalid`` of
 the clear in cycle b and the issue cycles on ``trc_issue``, the bench finds
@@ -258,6 +307,17 @@ Run                           Figures
 ``test=reset_access``         For writes and for reads alike, 2 accesses
                               executed as the readys fell, 3 before, 2 were
                               held through the reset and 5 accepted after it.
+                              The 2 writes held through the reset were
+                              cancelled.
+``test=reset_write``          Of 20 CTRL writes, 3 executed before the
+                              readys fell and 2 as they fell, 3 were held
+                              through the reset and cancelled (2 of the
+                              sweep and the one after the read), 7 were
+                              cancelled with a part taken after the reset,
+                              and 5 were taken after the reset, each of
+                              which started the engine for one pass of
+                              1,024 operations. With ``test=reset_access``
+                              the run takes 22,378 cycles.
 ``test=hazards``              All 8 supersede cases issue as intended, with
                               32 supersedes and their 32 reads on the link
                               7 cycles after issue. The run takes 6,630
@@ -265,6 +325,13 @@ Run                           Figures
 ``test=backpressure``         149 beats of one operand
 ``test=random``               468 and 388 beats of one operand
 ============================= ===============================================
+
+The rows of ``test=reset_access`` and ``test=reset_write`` are from
+``signoff run signoff/mme_top.toml -j 2 --only design,bench`` on the RTL
+that cancels a held write, in which the design check and all twelve runs
+pass, in 2.1 s of simulation together. ``signoff run signoff/mme_top.toml -j
+2 --only coverage`` on the same sources covers 100% of lines (687) and
+branches (295). Mutants and gate-level simulation were not run on them.
 
 The stop was specified at first at the fetch's wrap, and the fetch runs
 ahead of issue, so with a short program the engine completed several passes
@@ -287,6 +354,15 @@ The RTL before one-operand beats and the longer core reset fails
 ``test=reset_access`` because it answers every access that executed before
 the readys fell 6 to 10 cycles late, after the reset, although no access went
 without an answer. These runs used the earlier reset timing in the bench.
+
+On a slave that executes a write held through a core reset after the reset,
+``test=reset_write`` fails at its first held write, with the reset 7 cycles
+after the edge (``ERROR cycle 16456: AXI write 0000 <= 00000001, address
+taken at 16443 and data at 16443, readys fell at 16443: response 0, expected
+2 for a write that the core reset cancels``), and CTRL and STATUS then read
+1. ``test=reset_access`` fails at its first held PROGRAM write in the same
+way (``ERROR cycle 1440``). The other eleven runs pass on that slave. These
+were single Verilator runs of the bench, built as sign-off builds it.
 
 The fetch that started at entry 0 whenever RUN rose fails the restarts of
 ``test=programs`` at the first one, in which the fetch saw RUN set again at
@@ -594,6 +670,12 @@ the revision's tree passes all twelve runs, with 100% of lines (681) and
 branches (296). The same command on the base tree gives the base figures.
 The workload keeps neighbouring operations in different sub-banks, so it
 shares nothing and its figures are the same in both revisions.
+
+In a tree that ``make eco-tree`` builds, the twelve runs and
+``+test=sharing`` pass as single Verilator runs of that tree's bench, which
+read the tree's own case files (``+cases``). ``test=reset_access`` and
+``test=reset_write`` give the same classes and figures as in the base
+revision.
 
 ================================ ================ ===========================
 Figure                           Base revision    Read-sharing revision

@@ -8,7 +8,7 @@
  
    // Operations that waited in IR0 and IR1 in the last stepped cycle, and why
    int waited_op [0:1];
-@@ -119,6 +120,7 @@
+@@ -122,6 +123,7 @@
    int count_supersede;
    int count_busy_stall;
    int count_pair_stall;
@@ -16,7 +16,7 @@
    int count_rrq_stall;
    int count_narrow;
    int count_reads;
-@@ -157,6 +159,7 @@
+@@ -160,6 +162,7 @@
      busy = 0;
      issued_count = 0;
      issued_total = 0;
@@ -24,7 +24,7 @@
      length = 1024;
    endtask
  
-@@ -320,6 +323,8 @@
+@@ -324,6 +327,8 @@
      bit start;
      bit issue [0:1];
      bit is_read [0:1];
@@ -33,7 +33,7 @@
      int rrq_free;
      int issued;
      int new_rmw_count;
-@@ -357,11 +362,15 @@
+@@ -361,11 +366,15 @@
  
      // Stop after entry L-1 on lane 0 when the issue stage sees RUN clear
      stop = issue[0] && !run_issue && last_of_pass(pq_op[0]);
@@ -51,7 +51,7 @@
          count_pair_stall++;
        end
      end
-@@ -369,6 +378,10 @@
+@@ -373,6 +382,10 @@
        stop = 1;
      end
      issued = (issue[0] ? 1 : 0) + (issue[1] ? 1 : 0);
@@ -62,7 +62,7 @@
  
      // Record why IR0 and IR1 waited, leaving out an IR1 held behind IR0 or discarded by a stop
      for (int i = 0; i < 2; i++) begin
-@@ -377,7 +390,7 @@
+@@ -381,7 +394,7 @@
        waited_pair[i] = 0;
        if (pq_count > i && !issue[i] && (i == 0 || (issue[0] && !stop))) begin
          waited_op[i] = pq_op[i];
@@ -71,7 +71,7 @@
          waited_busy[i] = !waited_pair[i] && sub_busy(pq_word[i][4:0]);
        end
      end
-@@ -399,7 +412,9 @@
+@@ -403,7 +416,9 @@
        issued_op[i] = pq_op[i];
        issued_fwd[i] = 0;
        issued_sup[i] = 0;

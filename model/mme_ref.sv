@@ -113,6 +113,9 @@ module mme_ref;
   logic [63:0] log_new_word [0:31];
   bit reset_last;
 
+  // Cycle whose closing axi_clk edge last lowered the AXI readys for a core reset
+  int readys_fall_cycle;
+
   // Event counters
   int count_forward_read;
   int count_forward_narrow;
@@ -177,6 +180,7 @@ module mme_ref;
     end
     log_count = 0;
     reset_last = 0;
+    readys_fall_cycle = -1;
     cycle = 0;
     count_model_error = 0;
     count_known_reads = 0;
@@ -665,6 +669,26 @@ module mme_ref;
 
   function automatic bit stopped(input bit run_top);
     return !run_top && !busy;
+  endfunction
+
+  // Whether a core reset cancels an AXI write
+  //
+  // Each cycle names the axi_clk edge that ends it: the edges that took the
+  // write's address and data, and the edge that raised the answer to the
+  // access before it. A write executes one AXI cycle after both parts are
+  // held, and no earlier than one AXI cycle after that answer. A write of
+  // which a part was taken by the edge at which the readys fell, and that
+  // could not execute by that edge, never executes and answers SLVERR.
+  function automatic bit write_cancelled(input int address_cycle, input int data_cycle, input int answer_cycle);
+    int first_part;
+    int execute_cycle;
+    first_part = (address_cycle < data_cycle) ? address_cycle : data_cycle;
+    execute_cycle = (address_cycle > data_cycle) ? address_cycle : data_cycle;
+    if (answer_cycle > execute_cycle) begin
+      execute_cycle = answer_cycle;
+    end
+    execute_cycle += 2;
+    return readys_fall_cycle >= 0 && first_part <= readys_fall_cycle && execute_cycle > readys_fall_cycle;
   endfunction
 
 endmodule

@@ -65,6 +65,7 @@ module mme_axi_slave (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_executed;
+  logic        write_cancelled;
   logic        read_address_held;
   logic [15:2] read_address;
   logic        read_executed;
@@ -127,10 +128,15 @@ module mme_axi_slave (
   assign length_legal = (length_merged != 11'd0) && (length_merged <= 11'd1024);
 
   // Choose the write outcome
-  assign write_load = stopped && (write_program || write_desc || (write_length && length_legal));
+  // A write that the slave took in part or whole before a core reset and
+  // had not executed changes nothing and answers SLVERR after the reset.
+  assign write_load = stopped && !write_cancelled &&
+                      (write_program || write_desc || (write_length && length_legal));
 
   always_comb begin
-    if (write_ctrl || write_status) begin
+    if (write_cancelled) begin
+      write_response = SLVERR;
+    end else if (write_ctrl || write_status) begin
       write_response = OKAY;
     end else if (write_length || write_program || write_desc) begin
       write_response = SLVERR;
@@ -174,7 +180,7 @@ module mme_axi_slave (
   assign load_answer = load_busy && load_done;
 
   // Write CTRL at the edge at which the response rises
-  assign ctrl_write = execute_write && write_ctrl && write_strobe[0];
+  assign ctrl_write = execute_write && write_ctrl && write_strobe[0] && !write_cancelled;
   assign ctrl_run = write_data[0];
 
   // Write channel
@@ -183,11 +189,16 @@ module mme_axi_slave (
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       write_executed <= 1'b0;
+      write_cancelled <= 1'b0;
     end else if (s_axi_bvalid && s_axi_bready) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       write_executed <= 1'b0;
+      write_cancelled <= 1'b0;
     end else begin
+      if (core_held && (write_address_held || write_data_held) && !write_executed) begin
+        write_cancelled <= 1'b1;
+      end
       if (s_axi_awvalid && s_axi_awready) begin
         write_address_held <= 1'b1;
       end

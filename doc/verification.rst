@@ -326,12 +326,10 @@ Run                           Figures
 ``test=random``               468 and 388 beats of one operand
 ============================= ===============================================
 
-The rows of ``test=reset_access`` and ``test=reset_write`` are from
-``signoff run signoff/mme_top.toml -j 2 --only design,bench`` on the RTL
-that cancels a held write, in which the design check and all twelve runs
-pass, in 2.1 s of simulation together. ``signoff run signoff/mme_top.toml -j
-2 --only coverage`` on the same sources covers 100% of lines (687) and
-branches (295). Mutants and gate-level simulation were not run on them.
+The rows of ``test=reset_access`` and ``test=reset_write`` are from the
+bench check of run k1's sign-off of ``mme_top`` (record *Core reset and a
+held AXI write*), in which all twelve runs pass. A read held through a core
+reset behind a cancelled write is not tested.
 
 The stop was specified at first at the fetch's wrap, and the fetch runs
 ahead of issue, so with a short program the engine completed several passes

@@ -228,10 +228,14 @@ d0              mme_top   partial    n/a       n/a       n/a      0        n/a  
                                                                                             stopped)
 d1    3667cd3   both tops signoff    +32.6     0         +7.5     0        0     304        Top on the smaller
                                                                                             outline
+k1    fd1b997   all five  signoff    0.0       0         +15.4    0        0     298        Core reset and a held
+                                                                                            AXI write (top's
+                                                                                            figures; setup is
+                                                                                            the latch borrow)
 ===== ========= ========= ========== ========= ========= ======== ======== ===== ========== =======================
 
 Slack in ps. Hold is not meaningful before the tree. Run u3's second row gives its final stage's own setup at SS and hold at FF, not sign-off's. The figures of runs r5,
-r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4, u5, d1 and t6's ECO row are sign-off's own
+r7, r9, r11, r13, r14, r19, r20, r21, r22, r23, r24, t3, e1, s2's sign-off rows, u4, u5, d1, k1 and t6's ECO row are sign-off's own
 (extracted parasitics, both modes, all corners), and their DRC column gives
 the router's markers (the DRC deck passed on runs r7, r9, r21, r22, r23 and r24). Run t1's
 slack is the flow's after the tree, on the sequencer's pre-route view, and
@@ -244,8 +248,7 @@ bank*, *First routed bank*, *First detailed route of the sequencer*, *First
 whole sign-off of the bank*, *Sequencer route with padded cells*, *Trial
 of the top's clock tree and global route*, *First routed top*, *Rebuild
 from the committed flow*, *Closure of the sequencer and the top* and
-*Closure in the base flow*, *Read-sharing ECO of the sequencer*, *Release run of both revisions* and *Utilization of the read-sharing sequencer*. The
-picture ``mme_top_route.png`` shows the routed top of run r23 (ECO variant
-eco). The other pictures in
+*Closure in the base flow*, *Read-sharing ECO of the sequencer*, *Release run of both revisions*, *Utilization of the read-sharing sequencer*, *Top on the smaller outline* and *Core reset and a held AXI write*. The
+picture ``mme_top_route.png`` shows the routed top of run k1. The other pictures in
 this folder show the placed levels of run p3: the top with its partitions as
 blocks and the top's cells in the channels, a bank, and the sequencer.

@@ -47,32 +47,32 @@ mme_seq_eco,wire_length_um,241825
 mme_top,bench_cycles,14876
 mme_top,bench_peak_ops_per_kcycle,2000
 mme_top,bench_read_latency_cycles,7
-mme_top,cell_area_um2,303.745
+mme_top,cell_area_um2,298.482
 mme_top,core_area_um2,70627.9
 mme_top,die_area_um2,70627.9
 mme_top,excepted_endpoints,28
 mme_top,exceptions,9
-mme_top,hold_slack_ns,0.007526
+mme_top,hold_slack_ns,0.015386
 mme_top,max_delays_ns,1.111
 mme_top,period_ns,1.111
-mme_top,power_mw,240.989
-mme_top,setup_slack_ns,0.032642
-mme_top,synth_cells,1639
-mme_top,timed_endpoints,3646
-mme_top,wire_length_um,107943
+mme_top,power_mw,240.985
+mme_top,setup_slack_ns,0
+mme_top,synth_cells,1634
+mme_top,timed_endpoints,3648
+mme_top,wire_length_um,108011
 mme_top_eco,bench_cycles,14876
 mme_top_eco,bench_peak_ops_per_kcycle,2000
 mme_top_eco,bench_read_latency_cycles,7
-mme_top_eco,cell_area_um2,303.745
+mme_top_eco,cell_area_um2,298.482
 mme_top_eco,core_area_um2,70627.9
 mme_top_eco,die_area_um2,70627.9
 mme_top_eco,excepted_endpoints,28
 mme_top_eco,exceptions,9
-mme_top_eco,hold_slack_ns,0.007526
+mme_top_eco,hold_slack_ns,0.015386
 mme_top_eco,max_delays_ns,1.111
 mme_top_eco,period_ns,1.111
-mme_top_eco,power_mw,241.011
-mme_top_eco,setup_slack_ns,0.035831
-mme_top_eco,synth_cells,1639
-mme_top_eco,timed_endpoints,3646
-mme_top_eco,wire_length_um,107943
+mme_top_eco,power_mw,241.007
+mme_top_eco,setup_slack_ns,0
+mme_top_eco,synth_cells,1634
+mme_top_eco,timed_endpoints,3648
+mme_top_eco,wire_length_um,108011
